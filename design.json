@@ -1,0 +1,42 @@
+{
+  "top": "map_detector",
+  "files": [
+    "rtl/map_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/window_sram.sv",
+    "rtl/trellis_step.sv",
+    "rtl/forward_engine.sv",
+    "rtl/backward_engine.sv",
+    "rtl/diff_decoder.sv",
+    "rtl/lane_group.sv",
+    "rtl/segment_ctrl.sv",
+    "rtl/settings_sync.sv",
+    "rtl/apb_regs.sv",
+    "rtl/map_detector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "map_detector_tb",
+    "files": ["tb/map_detector_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/map_model.py",
+  "macros": ["fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_useful_symbols_per_cycle", "claimed": 28.0},
+  "lineage": {"kind": "own", "documents": ["PipeRTL: Timing-Aware Pipeline Optimization at IR-Level for RTL Generation"]}
+}
