@@ -1,0 +1,163 @@
+map_detector design review
+==========================
+
+The plan was reviewed before any design work, against the requirements and
+the plan alone. Each finding was shown with a concrete failing case, and each
+was fixed in the plan. The last column names the testbench run, the project
+script or the sign-off check that shows the fix.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The settings request and acknowledge toggles both reset to 0. After
+       both resets, or after ``rst_n`` alone following an even number of
+       writes, request equals acknowledge and the core never loads the
+       registers. After ``presetn`` alone the reset values never cross.
+     - Rounds run continuously. The APB side copies the registers and toggles
+       the request whenever the last round has completed, and the core loads
+       on every toggle, so either reset is followed by a load within one round
+       trip.
+     - Runs ``reset_core``, ``reset_apb`` and ``reset_both``
+   * - DR-2
+     - high
+     - With lane 3 disabled for a segment its output gate never opens, and
+       ``fec_llr_i[23:18]`` repeats the last value of the previous segment for
+       224 beats. From a random start, flops behind closed gates never see the
+       synchronous reset.
+     - Every gate enable is ORed with the synchronised reset. The output stage
+       of every lane is clocked on every output beat and loads 0 for a
+       disabled lane. Every output is defined and checked in every cycle.
+     - Run ``lane_enable``, gate-level runs from random starts, four-state
+       reset simulation
+   * - DR-3
+     - medium
+     - Two framing errors in consecutive ``clk`` cycles give a toggle pulse of
+       0.889 ns that ``pclk`` misses about 78% of the time. A reset of one
+       side alone replays an old toggle as a new error.
+     - A sticky error flag in the ``clk`` domain, cleared by ``rst_n`` or by a
+       clear bit in the settings round. Its level crosses through a two-flop
+       synchroniser.
+     - Run ``framing``, with errors right after each reset
+   * - DR-4
+     - medium
+     - The core loads a write 2 to 3 ``clk`` cycles after it lands, but STATUS
+       shows it pending for 8 to 12 ns. A segment started in between takes
+       the new value while STATUS still says pending.
+     - A segment accepted after UPDATE_PENDING reads 0 uses the write. One
+       accepted while it is 1 takes the whole old or the whole new set, and
+       which one is free.
+     - Run ``settings``, with writes during traffic
+   * - DR-5
+     - medium
+     - LANES = 28 gives 28 / 8 = 3 groups, so lanes 24 to 27 have no bank and
+       no output, and throughput falls from 24.5 to 21 symbols per cycle.
+     - GROUPS = (LANES + 7) / 8, missing slices written 0, LANE_ENABLE bits at
+       LANES and above read 0, and LANES outside 24 to 32 stops elaboration.
+     - Elaboration of LANES 24, 28 and 32 in lint
+   * - DR-6
+     - medium
+     - At OUTPUT_SHIFT = 0 the rounding offset 2^(s-1) is one half, which
+       the model and the RTL treat differently.
+     - The offset is ``(1 << s) >> 1``, which is 0 at ``s = 0``.
+     - Run ``settings``, every shift from 0 to 7
+   * - DR-7
+     - high
+     - The 450 input flops have no register ahead of them to drive a gate
+       enable, so they load every cycle. That leaves 88.5 to 90.3% of flops
+       gated against 92%, costs about a fifth of the idle budget with random
+       idle data, and keeps the branch-metric adders toggling at half rate.
+     - The input registers are gated per lane by ``cr_valid`` from the pin
+       with the lane enable, which arrives at about 520 ps against about
+       740 ps needed. Operand isolation holds the branch-metric inputs. The
+       ungated flops are counted at the first synthesis.
+     - Gated-flop count at the first synthesis and on the final netlist, idle
+       and half-rate power ratios
+   * - DR-8
+     - medium
+     - Under a hand-built trunk the tree builder sets gate clock pins level
+       with free flops, so gated flops arrive 75 to 90 ps later. Free input
+       registers and gated output registers then sit on either side of the
+       mean, against the 44 ps port window and the 80 ps skew.
+     - The flow builds the tree from the port with M5 wire estimates. Input
+       and output port registers sit behind one gate level each. A hand-built
+       trunk is tried only if 350 ps is missed.
+     - Clock script at the first tree (insertion, skew, gated against free
+       spread), sign-off port skew
+   * - DR-9
+     - medium
+     - A deliberate SRAM clock lead of 50 ps at SS shrinks to about 29 ps at
+       FF, where hold is checked, which leaves -2 to +10 ps at the address and
+       control pins. A lead of 150 ps breaks the 80 ps skew and buys nothing
+       on the read path, which needs 296 ps of 889.
+     - No deliberate lead. The SRAM clock pins join the register tree and
+       count in the skew. Repair buffers meet hold at the address and control
+       pins, and ``wd_in`` keeps its margin from its double load.
+     - Sign-off hold at FF, clock script skew over registers and SRAM pins
+   * - DR-10
+     - medium
+     - With 8-bit branch metrics (h at most 63) the step stays within -127 to
+       126 for any 8-bit state, so the required saturation can never act.
+     - LEVEL_OFFSET is 7 bits and the branch metrics 9 bits, so the clamp can
+       act for h of 65 and more. Note that it acts only from a metric of -128,
+       which the zero start never reaches (plan, section Saturation).
+     - Run ``saturation``, and the coverage exclusion of the saturating arms
+   * - DR-11
+     - medium
+     - A row of four SRAMs with two facing channels and two edge strips fits
+       the 238 um core only with halos of about 5 um or less. The kit's
+       default of 10 um does not fit.
+     - Halos of 2 to 5 um, set in the floorplan script.
+     - Floorplan check script in CI
+
+Second review
+-------------
+
+A second review of the plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-12
+     - high
+     - A lane enabled by a write that the next segment start picks up loses
+       the first sample of that segment, because its input register gate
+       still used the old snapshot's enable.
+     - On a transfer with ``cr_start`` the gate uses the enable that the new
+       snapshot takes.
+     - Run ``lane_enable``
+   * - DR-13
+     - medium
+     - A ``cr_start`` in the cycle where index 255 was expected could be read
+       as completing the open segment or as abandoning it.
+     - The table of transfer outcomes in the interface specification, section
+       Input transfers. A start at any index from 1 to 255 abandons the open
+       segment.
+     - Run ``framing``
+
+Checked without a fault
+-----------------------
+
+The review found no fault in the recursion step, the LLR formula and its sign
+(against an exhaustive max-log search over random 8-symbol blocks), the
+addresses, the warm-up and the 241 reads, or the bank alternation at full
+rate, at half rate and after an abandoned segment. It also confirmed the
+latency budget of F + B <= 17, the trellis loop at about 685 ps of 889 at SS, the edge pin counts against the M4 pitch, the M6 tracks
+over the SRAM rows, and a clock insertion from the corner of about 285 to
+335 ps.

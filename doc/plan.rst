@@ -1,0 +1,521 @@
+map_detector plan
+=================
+
+map_detector is one of the eight max-log-MAP detectors of the modem DSP. It
+takes 32 lanes of duobinary QPSK samples from carrier recovery, one symbol per
+lane per cycle, and detects each lane's 256-symbol segments with a two-state
+forward and backward recursion in each dimension. For every useful symbol it
+hands two 6-bit info-bit LLRs to the FEC, 28 useful symbols per cycle at
+1.125 GHz (31.5 GBd). The block is one flat level on ASAP7 with eight
+fakeram7_256x256 SRAMs and about 48,000 cells. This plan specifies the
+function, the structure, the floorplan and the clocking. What you see at the
+ports and in the registers is fixed in the interface specification, and this
+plan refers to it rather than repeating it.
+
+Function
+--------
+
+Transmitter
+~~~~~~~~~~~
+
+The I and Q dimensions of a lane are coded alike and independently. For one
+dimension the transmitter turns the info bit ``u_k`` into a line level in three
+steps:
+
+1. Differential encoding ``d_k = u_k xor d_(k-1)``. The information is carried
+   by the change of quadrant, so a cycle slip of carrier recovery costs a few
+   bits rather than the rest of the frame.
+2. Precoding ``b_k = d_k xor b_(k-1)``.
+3. Duobinary shaping ``y_k = A (a_k + a_(k-1))`` with ``a_k = 2 b_k - 1``, for
+   filter-narrowed ROADM cascades.
+
+The receiver therefore sees the levels -2A, 0 and +2A in each dimension, a
+nine-point constellation in all. The level is 0 exactly when ``d_k = 1``. The
+trellis state is ``a_(k-1)``, so each dimension has a two-state trellis. The
+detector undoes the chain in reverse order. The recursions give ``L(d_k)``,
+and the soft differential decoder turns it into ``L(u_k)``.
+
+Arithmetic
+~~~~~~~~~~
+
+Every lane and dimension computes the following, with ``r`` the 7-bit
+two's-complement sample, ``h`` the LEVEL_OFFSET register (7 bits unsigned, the
+value of A in sample units) and ``s`` the OUTPUT_SHIFT register.
+
+Branch metrics
+   ``g+ = r - h`` and ``g- = -r - h``, 9 bits signed. They are the metrics of
+   the levels +2A and -2A relative to level 0, scaled by 1/(4A).
+
+Recursion step
+   ``D' = sat8(max(D + g+, 0) - max(D, g-))``, where ``sat8`` clamps to
+   [-128, 127]. ``D`` is the metric of state ``a = +1`` minus that of state
+   ``a = -1``. The forward and backward passes use the same step.
+
+Forward pass
+   ``DA`` is 0 before symbol 0. Step k takes ``DA_(k-1)`` and the metrics of
+   symbol k and gives ``DA_k``.
+
+Backward pass
+   ``DB_255 = 0``. Step k takes ``DB_k`` and the metrics of symbol k and gives
+   ``DB_(k-1)``.
+
+Transition LLR
+   ``L(d_k) = max(DA_(k-1) + DB_k + g+_k, g-_k) - max(DA_(k-1), DB_k)``, kept
+   at full precision in 10 bits, positive for ``d = 0``.
+
+Info-bit LLR
+   ``x = sign(L(d_k)) sign(L(d_(k-1))) min(|L(d_k)|, |L(d_(k-1))|)``, then
+   ``(x + ((1 << s) >> 1)) >> s`` with an arithmetic shift, which rounds half
+   up and adds nothing at ``s = 0``, then saturation to [-32, 31]. The result is
+   positive for ``u = 0``. The sign of a zero ``L(d)`` does not matter, because
+   the minimum magnitude is then 0.
+
+Symbols 16 to 239 are useful. The first and last 16 symbols of a segment are
+overlap that only warms up the recursions. ``L(u_16)`` needs ``L(d_15)``, so
+the backward pass runs from symbol 255 down to symbol 15. The output order is
+given in the interface specification, section Output beats.
+
+Widths
+~~~~~~
+
+The widths are sized by interval arithmetic over every value that the
+registers can hold, not only the values that occur in operation.
+
+=============================  ===============  =====
+Quantity                       Bound            Bits
+=============================  ===============  =====
+``r``                          [-64, 63]        7
+``h``                          [0, 127]         7 (unsigned)
+``g+``                         [-191, 63]       9
+``g-``                         [-190, 64]       9
+``D`` (``DA``, ``DB``)         [-128, 127]      8
+``D + g+``                     [-319, 190]      10
+step before ``sat8``           [-127, 318]      10
+``DA + DB + g+``               [-447, 317]      10
+``L(d)``                       [-317, 445]      10
+``x``                          [-445, 445]      10
+``x`` plus rounding offset     [-445, 509]      10
+``L(u)`` at the port           [-32, 31]        6
+=============================  ===============  =====
+
+Saturation
+~~~~~~~~~~
+
+The step exceeds 127 only from ``D = -128`` with ``g- <= -128``, where it
+gives 128, and it never falls below -127. That needs ``r + h >= 128``, so the
+clamp can act only for h of 65 and more.
+
+Note that ``D = -128`` is never reached in operation. If ``|D|`` and both
+branch metrics are at most ``a``, the step gives ``|D'| <= a``. Both metrics
+are at most ``64 - h``, so from the zero start every metric stays within
+[h - 64, 64 - h] for h below 64, and at 0 from h = 64 on. The clamp is kept
+because the requirements ask for an 8-bit saturating metric, and it keeps the
+step exact for any 8-bit state. The model and the RTL implement it alike.
+
+Units and pipeline
+------------------
+
+Each unit is one module in its own file under ``rtl/``.
+
+=====================  ============  ==============================================
+Unit                   Instances     Contents
+=====================  ============  ==============================================
+``map_detector``       top           Instances and port registers
+``segment_ctrl``       1             Symbol index, bank select, SRAM addresses, read
+                                     schedule, settings snapshot, framing errors
+``lane_group``         GROUPS        Two ``window_sram`` banks, write and
+                                     read-capture registers, bank multiplexer, the
+                                     group's copy of the control pipeline
+``forward_engine``     LANES         I and Q branch metrics with operand isolation,
+                                     forward steps
+``backward_engine``    LANES         I and Q branch metrics from the read word,
+                                     backward steps, ``L(d)``
+``trellis_step``       4 per lane    The one-cycle step of every loop
+``diff_decoder``       LANES         ``L(u)``, shift, round, saturate
+``apb_regs``           1             APB3 slave on ``pclk``
+``settings_sync``      1             Settings crossing from ``pclk`` to ``clk``
+``clock_gate``         wrapper       ICGx kit cell, test enable on ``scan_en``
+``sync_cell``          wrapper       Two-flop synchroniser
+``reset_sync``         wrapper       Reset synchroniser
+``window_sram``        wrapper       fakeram7_256x256
+=====================  ============  ==============================================
+
+Every lane has four independent one-cycle loops: forward I, forward Q,
+backward I and backward Q. Each loop is a metric register and one
+``trellis_step`` with the start multiplexer. Nothing else in the design is a
+loop, so every other stage can be pipelined.
+
+Latency
+~~~~~~~
+
+At full rate a segment's first sample is at the port in cycle 0 and its last
+in cycle 255. The backward pass reads addresses 255 down to 15, which is 241
+reads: 16 warm-up steps, the 224 useful symbols and ``d_15`` for ``u_16``. Let
+F be the cycles from a sample's transfer to the read of its word, and B the
+cycles from the read of address 15 to ``u_16`` at the ``fec`` port. The last
+LLR then leaves in cycle 255 + F + 240 + B, and the requirement of 512 cycles
+gives F + B <= 17.
+
+The design takes F = 8 and B = 7, so F + B = 15. The first beat (``u_239``,
+which needs the read of address 238) comes 8 + 17 + 7 = 32 cycles after the
+index-255 transfer, which is OUT_DELAY in the interface specification, and the
+last LLR leaves in cycle 510. The forward pipeline could deliver the word of
+index 255 to a read in cycle 5, and the read is scheduled three cycles later.
+Those cycles cost no data flops. They carry the read-start event from the
+segment controller to the groups, and leave room for one more forward stage
+if placement needs it, without a change of OUT_DELAY. Each stage moves with
+its own valid bit, so the cycles below hold at any input rate.
+
+The stages below are the target that the RTL meets. A cycle is the one in
+which the stage's register holds symbol k. For the SRAM it is the cycle after
+the clock edge of the access. The decoder takes ``L(d_(k+1))`` from the
+previous cycle and ``L(d_k)`` to form ``L(u_(k+1))``.
+
+Forward stages, counted from the transfer of symbol k:
+
+=====  ========================  ============================================
+Cycle  Stage                     Holds
+=====  ========================  ============================================
+0      port                      ``r_k`` on ``cr_i``, ``cr_q``
+1      input register            ``r_k``
+2      branch metric register    ``g+_k``, ``g-_k``, next to ``DA_(k-1)``
+3      forward step              ``DA_k`` in the metric register
+3      write register            ``r_k``, ``DA_(k-1)`` and address k
+4      SRAM write                word k in the bank
+=====  ========================  ============================================
+
+Backward stages, counted from the read of address k:
+
+=====  ========================  ============================================
+Cycle  Stage                     Holds
+=====  ========================  ============================================
+0      SRAM read                 word k on ``rd_out``
+1      read capture              word k in the group's capture register
+2      branch metric             ``g+_k``, ``g-_k``, ``DA_(k-1)``, next to ``DB_k``
+3      backward step             ``DB_(k-1)`` in the metric register
+3      L(d) stage 1              the smaller and the larger of ``DA_(k-1)``, ``DB_k``
+4      L(d) stage 2              both candidates against the larger metric
+5      L(d) stage 3              ``L(d_k)``
+6      decoder                   ``L(u_(k+1))`` shifted, rounded, saturated
+7      output register           ``L(u_(k+1))`` on ``fec_llr_i``, ``fec_llr_q``
+=====  ========================  ============================================
+
+Memories
+--------
+
+Each group of eight lanes owns two fakeram7_256x256 banks, eight in all. The
+address is the symbol index. Lane l uses bits [32(l mod 8)+31 : 32(l mod 8)]
+of the word, laid out as follows.
+
+=======  ============================================
+Bits     Field
+=======  ============================================
+[6:0]    ``r_I`` of symbol k
+[13:7]   ``r_Q`` of symbol k
+[21:14]  ``DA_I`` before step k
+[29:22]  ``DA_Q`` before step k
+[31:30]  0
+=======  ============================================
+
+The slices of lanes that the last group lacks, when LANES is not a multiple of
+8, are written 0 as well.
+
+The write bank changes each time a segment completes. An abandoned segment is
+overwritten in the same bank, and its partial words are never read. While a
+segment is written into one bank, the previous complete segment is read in
+reverse from the other, so each bank makes at most one access per cycle and a
+single port suffices. The backward pass runs at one step per cycle whatever
+the input rate. Its last read comes 248 cycles after the index-255 transfer,
+and the next segment that uses that bank can write it 261 cycles after that
+transfer at the earliest, so the input is never stalled.
+
+The write register drives ``wd_in`` of both banks of its group, and only the
+selected bank gets ``ce_in`` and ``we_in``. The read-capture registers load
+only on a read cycle of their bank. The kit's model drives X on ``rd_out``
+whenever ``ce_in`` is low, and an X on ``addr_in`` or ``we_in`` with ``ce_in``
+high corrupts the whole array. The address, chip-enable and write-enable
+registers are reset to avoid that. With the capture rule and operand isolation,
+no X or stale word reaches a branch metric.
+
+The same model ORs each write into the old word, which would corrupt every
+reuse of an address. Sign-off corrects this in its own simulations, and any
+other simulation through ``window_sram`` must use a model that overwrites.
+
+The SRAM has only a typical Liberty view, so timing derates it by 10%. Its
+figures of 218 ps clock to output, 50 ps setup and 50 ps hold are estimates
+from that typical-only model, and every result that rests on them is marked as
+an estimate.
+
+Control, settings and errors
+----------------------------
+
+The lanes run in lockstep, and one transfer carries a symbol on every lane.
+``segment_ctrl`` keeps the symbol index and the bank select, and sends its
+control to the lanes as pipeline registers in step with the data, replicated
+per group. Every clock-gate enable except those of the input registers is
+therefore driven by a local register one stage ahead of the flops it gates.
+The input registers are gated per lane by ``cr_valid`` from the pin together
+with the lane enable. On a transfer with ``cr_start`` that gate uses the
+enable that the new snapshot takes, so a lane that is enabled at a segment
+start keeps its first sample.
+
+The outcome of each transfer, including abandoned segments and dropped
+transfers, is given in the interface specification, section Input transfers.
+Each accepted segment start takes a snapshot of the core's copy of the
+settings, and the backward pass carries the snapshot of the bank that it
+reads. The register map, UPDATE_PENDING and the sticky FRAMING_ERROR are in
+section APB registers, and the handshake that brings the settings to the core
+is in section Settings crossing. The rounds of that handshake run
+continuously, so after a reset of either side the core holds the registers'
+values within one round trip whatever the state before the reset.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` each pass a two-flop reset synchroniser into their
+own domain, where every flop is reset synchronously. Every clock-gate enable
+is ORed with its domain's synchronised reset, so every flop behind a gate sees
+the reset. A reset of one domain alone leaves the other running.
+
+Each reset must be held for at least 4 cycles of its own clock. The internal
+reset then lasts at least 3 edges, since the synchroniser moves each end by up
+to one edge. A gated flop needs 2 of them, one for its gate to open and one to
+load its reset value, and the third is margin. What each reset does alone, and
+when the first transfer or access after it is accepted, is given in the
+interface specification, section Resets.
+
+Clocks, modes and scan
+----------------------
+
+=========  ==========================  ==========================  ==========
+Mode       ``clk``                     ``pclk``                    ``scan_en``
+=========  ==========================  ==========================  ==========
+``func``   889 ps (1.125 GHz)          4 ns, asynchronous to clk   0
+``shift``  5 ns                        5 ns                        1
+=========  ==========================  ==========================  ==========
+
+Scan replaces every flop with an SDFH cell, which has only the inverting
+output, so each chain inverts the data at every stage. There are 17 chains:
+chains 0 to 15 on ``clk`` and chain 16 on ``pclk``. They are stitched by
+location in the flow and never mix clock domains, and no chain ends on the
+first stage of a synchroniser. ``scan_en`` is also the test enable of every
+clock gate, so every flop shifts in the ``shift`` mode. The scan ports are
+declared in the RTL, with ``scan_out`` tied low until the chains are stitched,
+and get 2 ns each way in the ``shift`` constraints.
+
+Power
+-----
+
+Every lane engine has its own clock gates: input registers, forward engine,
+backward engine, decoder and output stage. The write and read-capture
+registers of a group are gated by their bank's access. The output stage of
+every lane is clocked on every output beat, enabled or not, because a disabled
+lane must load 0.
+
+Operand isolation holds the branch-metric inputs. The registers that feed the
+adders load only with valid data of an enabled lane, so the adders see no
+change while a lane carries none, and no X from an idle SRAM reaches them.
+
+===================================================  =============
+Target                                               Limit
+===================================================  =============
+Idle standard-cell power, share of full load         at most 15%
+Half-rate standard-cell power, share of full load    at most 58%
+Flops behind clock gates                             at least 92%
+SLVT cells                                           at most 28%
+Static IR drop on VDD and on VSS                     at most 2%
+===================================================  =============
+
+If a share X of full-load power does not follow the valid rate (the clock tree
+above the gates, the ungated flops, leakage), idle power is about X and
+half-rate power about X + (1 - X) / 2. The idle target asks for X <= 15% and
+the half-rate target for X <= 16%, so the idle target binds. At half rate the
+forward engines step on alternate cycles and the backward pass runs 241 of
+every 512 cycles, so both halves of the lane do about half their full-load
+work. The ungated flops (controller, synchronisers, enable and control
+pipelines) are counted at the first synthesis. Each power figure comes from
+the final netlist with parasitics and the activity of the testbench's
+``workload``, ``idle`` and ``half_rate`` runs.
+
+Cells are LVT first, including the flops and clock buffers, and SLVT is used
+only where timing needs it. The power grid has M1 and M2 rails, M5 and M6
+straps, and an M8 and M9 mesh that carries the supply pins. For IR analysis
+each SRAM counts as 6 mW at full load, an estimate.
+
+Floorplan
+---------
+
+The die is square and the data flow runs from west to east. The core clock
+enters on the west edge at the south-west corner, where the chip's clock spine
+passes beside carrier recovery.
+
+* Lane inputs are on the west edge and LLR outputs on the east edge, lane 0 at
+  the south end, with the I and Q pins of a lane adjacent. ``cr_valid`` and
+  ``cr_start`` sit between lanes 15 and 16, as do ``fec_valid`` and
+  ``fec_start``. APB, ``rst_n`` and the scan ports are on the south edge.
+* Lanes 0 to 15 (groups 0 and 1) use the south half and lanes 16 to 31 the
+  north half, so each half has one row of four SRAMs.
+* A group's bank 0 (MY, pins east) and bank 1 (R0, pins west) face each other
+  across a channel that holds the group's write registers, read-capture
+  registers, bank multiplexer and backward engines. Only R0 and MY, and their
+  flips in y, keep the SRAM pins on a vertical edge, where horizontal M4
+  reaches them.
+* Input registers and forward engines sit in a strip along the west edge in
+  lane order, and the output registers in a strip along the east edge.
+* ``segment_ctrl`` sits in the band between the two SRAM rows near the west
+  end. APB, the reset synchronisers and the scan logic sit along the south
+  edge.
+* Every macro has a halo of 2 to 5 um, and soft blockages keep unrelated logic
+  out of the channels. A row segment shorter than 14 um between a macro and
+  the core edge gets no tap cell, so a macro stands flush with the core edge
+  or at least 14 um from it.
+
+The floorplan script finds macros and pins by query. The channel widths and
+the assignment of groups to SRAM pairs are first choices, to be judged on the
+placed design's congestion map and wire lengths.
+
+Clock tree
+~~~~~~~~~~
+
+The flow's tree builder builds the tree from the port, with clock wires
+estimated on M5 and a non-default rule on the root nets. The SRAM clock pins
+are taken off the builder's separate macro tree and hung on the register tree,
+so they are balanced with the registers and count in the skew. There is no
+deliberate SRAM clock lead, because a lead that helps setup at SS shrinks at
+FF, where hold is checked. Input and output port registers each sit behind one
+level of per-lane gates, so both port sets have the same gate depth.
+
+Insertion delay must be at most 350 ps and skew at most 80 ps, both at SS over
+every register and SRAM clock pin. The spread between gated and free sinks is
+reported at the first tree. A hand-built trunk is tried only if the first
+tree misses 350 ps.
+
+Sizes and margins
+-----------------
+
+Core area
+~~~~~~~~~
+
+==============================================  ===============================
+Item                                            Area
+==============================================  ===============================
+Eight SRAMs of 33.25 x 84 um                    22,344 um2
+About 48,000 cells at about 0.17 um2            about 8,160 um2
+Sum at 54% utilisation                          about 56,500 um2, 238 um square
+Final cell count, core and die                  from the first synthesis, see
+                                                the run record
+==============================================  ===============================
+
+The macros are most of the area, so the row fit decides the halos. A row of
+four SRAMs takes 133 um of the 238 um core width and 8 halos. At a halo of
+5 um that leaves 65 um for the west strip, two channels and the east strip,
+and at the kit's default of 10 um only 25 um, which does not fit. In height
+the two rows take 168 um plus 4 halos, which leaves 50 um at 5 um for the
+south band, the controller band and the north margin.
+
+Pins
+~~~~
+
+========  =====  =====  ===================  ======================
+Edge      Pins   Layer  Tracks on 238 um     Tracks used
+========  =====  =====  ===================  ======================
+West      451    M4     4,958                one in 11
+East      386    M4     4,958                one in 13
+South     115    M5     4,958                one in 43
+North     0
+========  =====  =====  ===================  ======================
+
+The west edge carries 448 sample pins, ``cr_valid``, ``cr_start`` and
+``clk``. The east edge carries 384 LLR pins, ``fec_valid`` and ``fec_start``.
+A lane gets about 7.4 um of its edge for its 14 input pins.
+
+Timing
+~~~~~~
+
+All port budgets count from the mean clock arrival at the registers, with
+27 ps setup and 8 ps hold uncertainty and 5% OCV on cells and nets. Minimum
+external delays are 0.
+
+============================  ===============  ==============================
+Path                          Outside budget   Left inside at SS
+============================  ===============  ==============================
+``cr_*`` to input register    360 ps           502 ps, before setup and OCV
+Output register to ``fec_*``  400 ps           462 ps
+APB inputs and outputs        2 ns each way    1,973 ps
+============================  ===============  ==============================
+
+The trellis loop is the register-to-register limit. The estimate of about
+685 ps of 889 ps at SS covers LVT cells, the scan flop and the start
+multiplexer, against 862 ps after setup uncertainty. With 5% OCV on the path
+about 140 ps remains for wire and skew inside a lane. The per-lane gate of the input
+registers takes ``cr_valid`` from the pin and sees it about 520 ps after the
+clock, against about 740 ps at which the gate needs it. Sign-off also holds
+every port register within 44 ps (5% of the period) of the mean clock arrival,
+which is why both port sets sit at one gate depth. The SRAM read path needs
+about 296 ps of the cycle with the derated clock to output, which leaves
+ample margin.
+
+Every SRAM pin needs 50 ps of hold at every corner. ``wd_in`` gets its margin
+from its double load, and the channels leave room for about five hold buffers
+on each address, chip-enable and write-enable pin.
+
+Register relocation
+~~~~~~~~~~~~~~~~~~~
+
+Register relocation under a timing target, as described in "PipeRTL:
+Timing-Aware Pipeline Optimization at IR-Level for RTL Generation" (section
+PipeRTL Framework Design, IR-Level Pipeline Transformation), may be applied
+to the feed-forward pipelines only: the branch-metric stages and the ``L(d)``
+and decoder stages. Relocation keeps the register count of every path from
+input to output, so the latency and OUT_DELAY do not change, and moving a
+register to where the data is narrower saves clock power. It is never applied
+across a recursion loop, whose single register and start multiplexer must
+stay as the step needs them. For example, registering ``r`` (7 bits) in place
+of ``g+`` and ``g-`` (18 bits) would save flops but put the branch-metric
+subtraction into the loop's cycle, which takes most of the loop's margin.
+
+Verification
+------------
+
+The reference model, ``model/map_model.py``, implements section Function
+bit-exactly. The self-checking testbench, ``tb/map_detector_tb.sv``, is
+written from this plan and the interface specification. It checks every
+output in every cycle, with LLRs that are bit-exact to the model, in the runs
+below. Test inputs that the project writes are in ``tests/cases/``.
+
+===============  ==============================================================
+Run              What it covers
+===============  ==============================================================
+``workload``     Sustained full-rate traffic. Measures useful symbols per cycle
+                 and segment latency, and gives the full-load activity
+``idle``         Clock running, ``cr_valid`` low, lane data toggling at random.
+                 Gives the idle activity
+``half_rate``    Valid on alternate cycles. Gives the half-rate activity
+``gaps``         Random idle cycles between transfers
+``model_cases``  The cases in ``tests/cases/``
+``settings``     APB writes during traffic, every OUTPUT_SHIFT from 0 to 7,
+                 whole old or whole new settings per segment
+``lane_enable``  Lanes enabled and disabled between segments, including a lane
+                 enabled by the write that a segment start picks up
+``framing``      Early starts at every index from 1 to 255, transfers with no
+                 open segment, FRAMING_ERROR set and cleared
+``saturation``   h of 0, 63, 64, 65 and 127 with full-scale samples
+``reset_core``   ``rst_n`` alone in mid-traffic at its minimum length, a
+                 transfer in the first cycle after it
+``reset_apb``    ``presetn`` alone in mid-traffic at its minimum length, an
+                 access in the first cycle after it
+``reset_both``   Both resets from a random start and in each cycle of a
+                 settings round
+===============  ==============================================================
+
+The saturating arms of ``sat8`` cannot be reached from the zero start (section
+Saturation), so they are excluded from coverage with that reason.
+
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/map_detector.toml``. ``make signoff`` rebuilds the design from a
+clean checkout to GDS and runs it. The project's own scripts cover what the
+command does not measure: the gated-flop count, the idle and half-rate power
+ratios, the SLVT share, clock insertion delay, skew and the gated against free
+spread, utilisation, pin order and sides, a scan shift simulation through
+every chain, and a four-state reset simulation in which no control output is
+unknown after reset.
