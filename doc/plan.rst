@@ -156,20 +156,17 @@ cycles from the read of address 15 to ``u_16`` at the ``fec`` port. The last
 LLR then leaves in cycle 255 + F + 240 + B, and the requirement of 512 cycles
 gives F + B <= 17.
 
-The design takes F = 8 and B = 7, so F + B = 15. The first beat (``u_239``,
-which needs the read of address 238) comes 8 + 17 + 7 = 32 cycles after the
+The design takes F = 6 and B = 9, so F + B = 15. The first beat (``u_239``,
+which needs the read of address 238) comes 6 + 17 + 9 = 32 cycles after the
 index-255 transfer, which is OUT_DELAY in the interface specification, and the
 last LLR leaves in cycle 510. The forward pipeline could deliver the word of
-index 255 to a read in cycle 5, and the read is scheduled three cycles later.
-Those cycles cost no data flops. They carry the read-start event from the
-segment controller to the groups, and leave room for one more forward stage
-if placement needs it, without a change of OUT_DELAY. Each stage moves with
-its own valid bit, so the cycles below hold at any input rate.
+index 255 to a read in cycle 3. The segment controller waits two more cycles
+before it starts the read, and those cycles cost no data flops. Each stage
+moves with its own valid bit, so the cycles below hold at any input rate.
 
-The stages below are the target that the RTL meets. A cycle is the one in
-which the stage's register holds symbol k. For the SRAM it is the cycle after
-the clock edge of the access. The decoder takes ``L(d_(k+1))`` from the
-previous cycle and ``L(d_k)`` to form ``L(u_(k+1))``.
+A cycle in the tables is the one in which the stage's register holds symbol
+k. The decoder takes ``L(d_(k+1))`` from the previous cycle and ``L(d_k)`` to
+form ``L(u_(k+1))``.
 
 Forward stages, counted from the transfer of symbol k:
 
@@ -177,27 +174,37 @@ Forward stages, counted from the transfer of symbol k:
 Cycle  Stage                     Holds
 =====  ========================  ============================================
 0      port                      ``r_k`` on ``cr_i``, ``cr_q``
-1      input register            ``r_k``
-2      branch metric register    ``g+_k``, ``g-_k``, next to ``DA_(k-1)``
-3      forward step              ``DA_k`` in the metric register
-3      write register            ``r_k``, ``DA_(k-1)`` and address k
-4      SRAM write                word k in the bank
+1      input register            ``r_k``, gated by ``cr_valid`` and the lane
+                                 enable
+2      branch metric register    ``g+_k``, ``g-_k``, next to ``DA_(k-1)`` in
+                                 the metric register
+2      write register            ``r_k``, ``DA_(k-1)`` and address k on the
+                                 bank pins
+3      SRAM write                word k in the bank
 =====  ========================  ============================================
 
-Backward stages, counted from the read of address k:
+Backward stages, counted from the cycle in which address k is on the bank
+pins (cycle 5 after the index-255 transfer for address 255):
 
 =====  ========================  ============================================
 Cycle  Stage                     Holds
 =====  ========================  ============================================
-0      SRAM read                 word k on ``rd_out``
-1      read capture              word k in the group's capture register
-2      branch metric             ``g+_k``, ``g-_k``, ``DA_(k-1)``, next to ``DB_k``
-3      backward step             ``DB_(k-1)`` in the metric register
-3      L(d) stage 1              the smaller and the larger of ``DA_(k-1)``, ``DB_k``
-4      L(d) stage 2              both candidates against the larger metric
-5      L(d) stage 3              ``L(d_k)``
-6      decoder                   ``L(u_(k+1))`` shifted, rounded, saturated
-7      output register           ``L(u_(k+1))`` on ``fec_llr_i``, ``fec_llr_q``
+0      SRAM read                 address k on the bank pins
+1      SRAM output               word k on ``rd_out``
+2      read capture              word k in the group's capture register,
+                                 after the bank multiplexer
+3      backward step             ``g+_k``, ``g-_k``, ``DA_(k-1)``, and ``DB_k``
+                                 in the metric register
+4      L(d) stage 1              the smaller and the larger of ``DA_(k-1)``
+                                 and ``DB_k``, with the branch metrics
+5      L(d) stage 2              the two candidates of the first maximum
+6      L(d) stage 3              ``L(d_k)``
+7      decoder stage 1           magnitude and sign of ``L(d_k)`` and
+                                 ``L(d_(k+1))``
+8      decoder stage 2           the smaller magnitude and the sign product
+9      decoder stage 3           the signed value with the rounding offset
+10     output register           ``L(u_(k+1))`` shifted and saturated on
+                                 ``fec_llr_i``, ``fec_llr_q``
 =====  ========================  ============================================
 
 Memories
