@@ -30,7 +30,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=half_rate", "+test=gaps +seed=3",
+                 "+test=model_cases", "+test=settings +seed=5", "+test=lane_enable +seed=7",
+                 "+test=framing +seed=11", "+test=saturation +seed=13", "+test=reset_core +seed=17",
+                 "+test=reset_apb +seed=19", "+test=reset_both +seed=23"]
   },
   "spec": "doc/plan.rst",
   "model": "model/map_model.py",

@@ -52,7 +52,9 @@ Port                    Dir  Width       Clock   Meaning
 ``scan_en``             in   1                   Scan shift enable, 0 in
                                                  functional mode
 ``scan_in``             in   17                  Chain inputs
-``scan_out``            out  17                  Chain outputs, 0 until the
+``scan_out``            out  17                  Chain outputs, 0 in the RTL.
+                                                 Not defined in the
+                                                 functional mode once the
                                                  chains are stitched
 ======================  ===  ==========  ======  ==============================
 
