@@ -49,6 +49,7 @@ module forward_engine import map_pkg::*; (
     logic signed [BRANCH_WIDTH-1:0] branch_plus;
     logic signed [BRANCH_WIDTH-1:0] branch_minus;
     logic signed [METRIC_WIDTH-1:0] metric;
+    logic signed [SAMPLE_WIDTH-1:0] sample_copy;
     logic signed [METRIC_WIDTH-1:0] stepped;
     logic signed [METRIC_WIDTH-1:0] next_metric;
 
@@ -67,6 +68,7 @@ module forward_engine import map_pkg::*; (
       branch_plus <= sample_wide - level_wide;
       branch_minus <= -sample_wide - level_wide;
       metric <= next_metric;
+      sample_copy <= held;
     end
 
     trellis_step u_step (
@@ -79,8 +81,10 @@ module forward_engine import map_pkg::*; (
     // Start each segment from zero
     assign next_metric = start ? '0 : stepped;
 
-    assign sample[dimension] = held;
-    assign metric_before[dimension] = next_metric;
+    // Take the bank entry from registers
+    // The loop's own output would add the wire to the write register in the channel to the loop.
+    assign sample[dimension] = sample_copy;
+    assign metric_before[dimension] = metric;
   end
 
 endmodule

@@ -51,6 +51,9 @@ module lane_group import map_pkg::*; #(
   logic                         write_start;
   logic [INDEX_WIDTH-1:0]       write_address;
   logic                         write_target;
+  logic                         entry_valid;
+  logic [INDEX_WIDTH-1:0]       entry_address;
+  logic                         entry_target;
   logic [LEVEL_WIDTH-1:0]       write_level;
 
   logic                         read_valid_next;
@@ -88,15 +91,20 @@ module lane_group import map_pkg::*; #(
     if (reset) begin
       write_valid <= 1'b0;
       write_start <= 1'b0;
+      entry_valid <= 1'b0;
     end else begin
       write_valid <= accept;
       write_start <= start_accept;
+      entry_valid <= write_valid;
     end
   end
 
+  // Delay the bank write by the forward step
   always_ff @(posedge clk) begin
     write_address <= write_index;
     write_target <= write_bank;
+    entry_address <= write_address;
+    entry_target <= write_target;
   end
 
   // Take the level of a new segment with its snapshot
@@ -139,7 +147,7 @@ module lane_group import map_pkg::*; #(
     logic bank_write;
     logic bank_read;
 
-    assign bank_write = write_valid && write_target == 1'(bank);
+    assign bank_write = entry_valid && entry_target == 1'(bank);
     assign bank_read = read_valid_next && read_target == 1'(bank);
 
     always_ff @(posedge clk) begin
@@ -150,7 +158,7 @@ module lane_group import map_pkg::*; #(
       end else begin
         bank_chip_enable[bank] <= bank_write | bank_read;
         bank_write_enable[bank] <= bank_write;
-        bank_address[bank] <= bank_write ? write_address : read_address_next;
+        bank_address[bank] <= bank_write ? entry_address : read_address_next;
       end
     end
 
@@ -186,7 +194,7 @@ module lane_group import map_pkg::*; #(
   // Gate the write register by the bank access
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_valid | reset),
+    .enable      (entry_valid | reset),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
