@@ -2,6 +2,7 @@
 
 module forward_engine import map_pkg::*; (
   input  logic                                clk,
+  input  logic                                entry_clk,
   input  logic                                reset,
   input  logic                                test_enable,
   input  logic                                sample_load,
@@ -50,6 +51,8 @@ module forward_engine import map_pkg::*; (
     logic signed [BRANCH_WIDTH-1:0] branch_minus;
     logic signed [METRIC_WIDTH-1:0] metric;
     logic signed [SAMPLE_WIDTH-1:0] sample_copy;
+    logic signed [SAMPLE_WIDTH-1:0] entry_sample;
+    logic signed [METRIC_WIDTH-1:0] entry_metric;
     logic signed [METRIC_WIDTH-1:0] stepped;
     logic signed [METRIC_WIDTH-1:0] next_metric;
 
@@ -81,10 +84,16 @@ module forward_engine import map_pkg::*; (
     // Start each segment from zero
     assign next_metric = start ? '0 : stepped;
 
-    // Take the bank entry from registers
-    // The loop's own output would add the wire to the write register in the channel to the loop.
-    assign sample[dimension] = sample_copy;
-    assign metric_before[dimension] = metric;
+    // Register the bank entry beside the loop
+    // The metric register then drives only local loads, so the long wire to the
+    // write register in the channel never pulls it away from its loop.
+    always_ff @(posedge entry_clk) begin
+      entry_sample <= sample_copy;
+      entry_metric <= metric;
+    end
+
+    assign sample[dimension] = entry_sample;
+    assign metric_before[dimension] = entry_metric;
   end
 
 endmodule

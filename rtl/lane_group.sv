@@ -54,6 +54,9 @@ module lane_group import map_pkg::*; #(
   logic                         entry_valid;
   logic [INDEX_WIDTH-1:0]       entry_address;
   logic                         entry_target;
+  logic                         store_valid;
+  logic [INDEX_WIDTH-1:0]       store_address;
+  logic                         store_target;
   logic [LEVEL_WIDTH-1:0]       write_level;
 
   logic                         read_valid_next;
@@ -79,6 +82,7 @@ module lane_group import map_pkg::*; #(
   logic [1:0][WORD_WIDTH-1:0]   bank_read_data;
   logic [WORD_WIDTH-1:0]        write_data;
 
+  logic                         entry_clk;
   logic                         write_clk;
   logic                         capture_clk;
 
@@ -92,10 +96,12 @@ module lane_group import map_pkg::*; #(
       write_valid <= 1'b0;
       write_start <= 1'b0;
       entry_valid <= 1'b0;
+      store_valid <= 1'b0;
     end else begin
       write_valid <= accept;
       write_start <= start_accept;
       entry_valid <= write_valid;
+      store_valid <= entry_valid;
     end
   end
 
@@ -105,6 +111,8 @@ module lane_group import map_pkg::*; #(
     write_target <= write_bank;
     entry_address <= write_address;
     entry_target <= write_target;
+    store_address <= entry_address;
+    store_target <= entry_target;
   end
 
   // Take the level of a new segment with its snapshot
@@ -147,7 +155,7 @@ module lane_group import map_pkg::*; #(
     logic bank_write;
     logic bank_read;
 
-    assign bank_write = entry_valid && entry_target == 1'(bank);
+    assign bank_write = store_valid && store_target == 1'(bank);
     assign bank_read = read_valid_next && read_target == 1'(bank);
 
     always_ff @(posedge clk) begin
@@ -158,7 +166,7 @@ module lane_group import map_pkg::*; #(
       end else begin
         bank_chip_enable[bank] <= bank_write | bank_read;
         bank_write_enable[bank] <= bank_write;
-        bank_address[bank] <= bank_write ? entry_address : read_address_next;
+        bank_address[bank] <= bank_write ? store_address : read_address_next;
       end
     end
 
@@ -191,10 +199,18 @@ module lane_group import map_pkg::*; #(
     read_source <= {read_source[CAPTURE_STAGE-1:0], read_target};
   end
 
+  // Gate the lanes' entry registers one stage ahead of the write register
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_valid | reset),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
   // Gate the write register by the bank access
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (entry_valid | reset),
+    .enable      (store_valid | reset),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
@@ -239,6 +255,7 @@ module lane_group import map_pkg::*; #(
 
     forward_engine u_forward (
       .clk           (clk),
+      .entry_clk     (entry_clk),
       .reset         (reset),
       .test_enable   (test_enable),
       .sample_load   (cr_valid & lane_enable_now),
