@@ -25,7 +25,26 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place clean-flow
+.PHONY: synth floorplan place clean-flow FORCE
+
+# Content stamps
+# A stage depends on the hash of its inputs, not on their dates, because a new
+# checkout gives every file a new date while build/ may come back from a cache.
+STAMPS = $(FLOW_WORK)/stamps
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc flow/config.mk flow/scan_replace.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl
+REPORT_INPUTS = flow/report_place.tcl scripts/flow_paths.py scripts/flow_picture.py
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+INPUTS_report = $(REPORT_INPUTS)
 
 synth: $(FLOW_RESULTS)/1_synth.odb $(FLOW_REPORTS)/cell_count.txt
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -33,7 +52,7 @@ place: $(FLOW_REPORTS)/cell_count.txt $(FLOW_REPORTS)/place_summary.txt
 
 # OpenSTA's netlist reader takes no 'signed' on a port, which Yosys writes for
 # signed RTL ports, so it is taken out before the netlist is read.
-$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) constraints/func.sdc flow/scan_replace.tcl
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(FLOW_RESULTS)/1_2_yosys.v
 	sed -i -E 's/^(\s*(input|output|inout|wire))\s+signed\b/\1/' $(FLOW_RESULTS)/1_2_yosys.v
@@ -43,16 +62,15 @@ $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) constraints/func.sdc flow/scan_replace
 $(FLOW_REPORTS)/cell_count.txt: $(FLOW_RESULTS)/1_synth.odb scripts/count_cells.py
 	$(PYTHON) scripts/count_cells.py $(FLOW_RESULTS)/1_2_yosys.v | tee $@
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) clean_floorplan
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
 
-$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl scripts/flow_paths.py \
-    scripts/flow_picture.py
+$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/report.sha
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
 	sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_WORK)/logs/asap7/map_detector/base/3_report.log >> $@
 	$(PYTHON) scripts/flow_paths.py $(addprefix $(FLOW_REPORTS)/3_worst_,paths.json sram_paths.json \
@@ -61,3 +79,96 @@ $(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb flow/report_place
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Checks of every landing
+SIGNOFF_CONFIG = signoff/map_detector.toml
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+.PHONY: ci check-function check-early check-floorplan check-floorplan-selftest
+
+ci:
+	$(MAKE) -j2 check-function place
+	$(MAKE) check-early check-floorplan
+	@echo "ci: every check passed"
+
+# Run the bench, coverage and mutants on the RTL
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# Hold the placed design's constraints and taps to the limits
+check-early: $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# Hold the placed design and the flow settings to the floorplan and scan targets
+check-floorplan: $(PLACED_ODB)
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan.txt
+
+# Show that the floorplan check fails on a turned SRAM
+check-floorplan-selftest: $(PLACED_ODB)
+	mkdir -p build/checks
+	openroad -no_init -no_splash -exit scripts/floorplan_fault.tcl
+	if FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=build/checks/turned_sram.odb FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/checks/floorplan_selftest.log 2>&1; then \
+	  echo "floorplan check passed a turned SRAM"; exit 1; fi
+	grep -E "^FAIL" build/checks/floorplan_selftest.log
+	@echo "floorplan check selftest: the turned SRAM failed as it must"
+
+# own checks
+# They read the flow's results and never start the flow, so a missing netlist
+# or database fails the check. CHECK_NETLIST is the final netlist once it
+# exists, else the netlist written from the placed database.
+CHECKS = build/checks
+PLACED_NETLIST = $(CHECKS)/placed.v
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+OWN_CHECKS = fourstate scan shares
+.PHONY: placed-netlist check-own check-own-selftest $(addprefix check-,$(OWN_CHECKS)) \
+  $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
+
+ifeq ($(CHECK_NETLIST),$(PLACED_NETLIST))
+NETLIST_STEP = placed-netlist
+endif
+
+placed-netlist:
+	mkdir -p $(CHECKS)
+	test -f $(PLACED_ODB)
+	PLACED_ODB=$(PLACED_ODB) PLACED_NETLIST=$(PLACED_NETLIST) \
+	  openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl > $(CHECKS)/placed_netlist.log 2>&1
+
+check-own:
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
+
+check-own-selftest:
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory check-$$check-selftest || status=1; done; \
+	  exit $$status
+
+# Simulate the RTL and a netlist from unknown flops through both resets
+check-fourstate: $(NETLIST_STEP)
+	mkdir -p $(CHECKS)
+	( status=0; $(PYTHON) scripts/fourstate_sim.py || status=1; \
+	  $(PYTHON) scripts/fourstate_sim.py --netlist $(CHECK_NETLIST) || status=1; exit $$status ) \
+	  2>&1 | tee $(CHECKS)/fourstate.log
+
+check-fourstate-selftest: $(NETLIST_STEP)
+	mkdir -p $(CHECKS)
+	( status=0; $(PYTHON) scripts/fourstate_sim.py --selftest || status=1; \
+	  $(PYTHON) scripts/fourstate_sim.py --selftest --netlist $(CHECK_NETLIST) || status=1; exit $$status ) \
+	  2>&1 | tee $(CHECKS)/fourstate_selftest.log
+
+# Shift through every scan chain
+check-scan: $(NETLIST_STEP)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) 2>&1 | tee $(CHECKS)/scan.log
+
+check-scan-selftest: $(NETLIST_STEP)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/scan_shift_sim.py --selftest --netlist $(CHECK_NETLIST) 2>&1 | tee $(CHECKS)/scan_selftest.log
+
+# Count gated flops and SLVT cells
+check-shares: $(NETLIST_STEP)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_shares.py --netlist $(CHECK_NETLIST) 2>&1 | tee $(CHECKS)/shares.log
+
+check-shares-selftest: $(NETLIST_STEP)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_shares.py --selftest --netlist $(CHECK_NETLIST) 2>&1 | tee $(CHECKS)/shares_selftest.log

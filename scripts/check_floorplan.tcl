@@ -90,12 +90,27 @@ foreach inst [$block getInsts] {
 check [expr {[llength $macros] == 8}] "eight SRAMs ([llength $macros] found)"
 check [expr {$flops > 0 && $scan_flops == $flops}] "every flop is a scan flop ($scan_flops of $flops)"
 
-# Check orientation, bank side, halo and edge distance of each SRAM
+# Read the halo that cuts the rows around each SRAM
+set halos {}
+foreach axis {X Y} {
+    if {![regexp -line "^\\s*export\\s+MACRO_ROWS_HALO_$axis\\s*\\??=\\s*(\[0-9.\]+)\\s*\$" $config_text -> value]} {
+        check 0 "MACRO_ROWS_HALO_$axis is set in the flow settings"
+        set value 0
+    }
+    lappend halos $value
+}
+check [expr {[lindex $halos 0] >= 2.0 && [lindex $halos 0] <= 5.0 && [lindex $halos 1] >= 2.0 && [lindex $halos 1] <= 5.0}] \
+    "SRAM halo $halos um lies within 2 to 5 um"
+set halo_x [expr {round([lindex $halos 0] * $::dbu) - 1}]
+set halo_y [expr {round([lindex $halos 1] * $::dbu) - 1}]
+set keepouts [dict create]
+
+# Check orientation, bank side and edge distance of each SRAM
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
     set box [$inst getBBox]
-    if {![regexp {bank(\d)} $name -> bank]} {
+    if {![regexp {g_bank\\?\[(\d)\\?\]} $name -> bank]} {
         check 0 "$name: bank number found in the instance name"
         continue
     }
@@ -105,19 +120,9 @@ foreach inst $macros {
         set allowed {R0 MX}
     }
     check [expr {[lsearch $allowed $orient] >= 0}] "$name: orientation $orient is one of $allowed"
-    set halo [$inst getHalo]
-    if {$halo eq "NULL"} {
-        check 0 "$name: has a halo"
-    } else {
-        set sides [list [um [$halo xMin]] [um [$halo yMin]] [um [$halo xMax]] [um [$halo yMax]]]
-        set ok 1
-        foreach side $sides {
-            if {$side < 2.0 || $side > 5.0} {
-                set ok 0
-            }
-        }
-        check $ok "$name: halo $sides um lies within 2 to 5 um"
-    }
+    set keepout [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    dict set keepouts $name $keepout
     set gaps [list \
         [um [expr {[$box xMin] - [$core xMin]}]] \
         [um [expr {[$box yMin] - [$core yMin]}]] \
@@ -132,6 +137,22 @@ foreach inst $macros {
     check $ok "$name: flush with the core edge or at least 14 um from it ([join [lmap g $gaps {format %.2f $g}] {, }])"
 }
 
+# Check that no cell lies inside a halo
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict for {name keepout} $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend intruders "[$inst getName] near $name"
+        }
+    }
+}
+check [expr {[llength $intruders] == 0}] "no cell inside an SRAM halo ([llength $intruders] found) [lrange $intruders 0 3]"
+
 # Find the edge of each pin
 proc pin_place {bterm} {
     set block [ord::get_db_block]
@@ -139,13 +160,13 @@ proc pin_place {bterm} {
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x <= [$die xMin]} {
+    if {[$box xMin] <= [$die xMin]} {
         return [list west $y]
-    } elseif {$x >= [$die xMax]} {
+    } elseif {[$box xMax] >= [$die xMax]} {
         return [list east $y]
-    } elseif {$y <= [$die yMin]} {
+    } elseif {[$box yMin] <= [$die yMin]} {
         return [list south $x]
-    } elseif {$y >= [$die yMax]} {
+    } elseif {[$box yMax] >= [$die yMax]} {
         return [list north $x]
     }
     return [list inside 0]
@@ -163,6 +184,9 @@ foreach bterm [$block getBTerms] {
 # Check pin sides
 set wrong {}
 dict for {name edge} $edge_of {
+    if {$name in {VDD VSS}} {
+        continue
+    }
     if {[regexp {^(cr_|clk$)} $name]} {
         set want west
     } elseif {[regexp {^fec_} $name]} {
@@ -202,12 +226,21 @@ proc lane_order {prefix width edge_of place_of} {
     return $ok
 }
 check [lane_order cr 7 $edge_of $place_of] "cr_i and cr_q in lane order from the south, I and Q of a lane together"
-check [lane_order fec 6 $edge_of $place_of] "fec_llr_i and fec_llr_q in lane order from the south, I and Q of a lane together"
+check [lane_order fec_llr 6 $edge_of $place_of] "fec_llr_i and fec_llr_q in lane order from the south, I and Q of a lane together"
 
 # Check the framing pins between lanes 15 and 16
-foreach {pin prefix width} {cr_valid cr 7 cr_start cr 7 fec_valid fec 6 fec_start fec 6} {
-    set top15 [dict get $place_of "${prefix}_q\[[expr {16 * $width - 1}]\]"]
-    set bottom16 [dict get $place_of "${prefix}_i\[[expr {16 * $width}]\]"]
+proc lane_span {prefix width lane place_of} {
+    set positions {}
+    foreach dimension {i q} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+            lappend positions [dict get $place_of "${prefix}_${dimension}\[[expr {$lane * $width + $bit}]\]"]
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
+}
+foreach {pin prefix width} {cr_valid cr 7 cr_start cr 7 fec_valid fec_llr 6 fec_start fec_llr 6} {
+    set top15 [lindex [lane_span $prefix $width 15 $place_of] 1]
+    set bottom16 [lindex [lane_span $prefix $width 16 $place_of] 0]
     set here [dict get $place_of $pin]
     check [expr {$here > $top15 && $here < $bottom16}] "$pin between lanes 15 and 16"
 }
