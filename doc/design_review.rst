@@ -111,7 +111,9 @@ Findings
      - LEVEL_OFFSET is 7 bits and the branch metrics 9 bits, so the clamp can
        act for h of 65 and more. Note that it acts only from a metric of -128,
        which the zero start never reaches (plan, section Saturation).
-     - Run ``saturation``, and the coverage exclusion of the saturating arms
+     - Run ``saturation`` and the model's self-test, which shows that the
+       clamp never acts from the zero start. Its arm is the one branch that
+       coverage leaves uncovered (107 of 108)
    * - DR-11
      - medium
      - A row of four SRAMs with two facing channels and two edge strips fits

@@ -26,10 +26,11 @@ Power report                 Idle, half rate and full load, with the SRAM figure
                              marked as estimates
 ===========================  ====================================================
 
-You build every view from a clean checkout with the installed tools.
-``make views`` runs the flow to GDS and writes the views into ``build/``.
-``make signoff`` rebuilds the design in the same way and then runs the
-sign-off command and the project's own checks. Both take hours.
+You will build every view from a clean checkout with the installed tools.
+``make views`` is to run the flow to GDS and write the views into ``build/``,
+and ``make signoff`` to rebuild the design in the same way and then run the
+sign-off command and the project's own checks. Neither target exists yet,
+because the flow ends at placement for now.
 
 Pins
 ----

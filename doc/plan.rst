@@ -159,9 +159,8 @@ gives F + B <= 17.
 The design takes F = 6 and B = 9, so F + B = 15. The first beat (``u_239``,
 which needs the read of address 238) comes 6 + 17 + 9 = 32 cycles after the
 index-255 transfer, which is OUT_DELAY in the interface specification, and the
-last LLR leaves in cycle 510. The forward pipeline could deliver the word of
-index 255 to a read in cycle 3. The segment controller waits two more cycles
-before it starts the read, and those cycles cost no data flops. Each stage
+last LLR leaves in cycle 510. The word of index 255 is in its bank from cycle 5, and
+the segment controller puts address 255 on the bank pins in that cycle. Each stage
 moves with its own valid bit, so the cycles below hold at any input rate.
 
 A cycle in the tables is the one in which the stage's register holds symbol
@@ -177,11 +176,17 @@ Cycle  Stage                     Holds
 1      input register            ``r_k``, gated by ``cr_valid`` and the lane
                                  enable
 2      branch metric register    ``g+_k``, ``g-_k``, next to ``DA_(k-1)`` in
-                                 the metric register
-2      write register            ``r_k``, ``DA_(k-1)`` and address k on the
-                                 bank pins
-3      SRAM write                word k in the bank
+                                 the metric register and a copy of ``r_k``
+3      entry register            ``r_k`` and ``DA_(k-1)`` beside the lane's
+                                 loop
+4      write register            the group's word and address k on the bank
+                                 pins
+5      SRAM                      word k in the bank
 =====  ========================  ============================================
+
+The entry register keeps the loop's metric register free of the long wire to
+the write register in the group's channel. Without it, placement pulled one
+metric register away from its loop (run place-1b).
 
 Backward stages, counted from the cycle in which address k is on the bank
 pins (cycle 5 after the index-255 transfer for address 255):
@@ -515,12 +520,14 @@ Run              What it covers
                  settings round
 ===============  ==============================================================
 
-The saturating arms of ``sat8`` cannot be reached from the zero start (section
-Saturation), so they are excluded from coverage with that reason.
+The saturating arm of ``sat8`` cannot be reached from the zero start (section
+Saturation), so it is the one branch that coverage leaves uncovered, within
+the 90% bar and with no exclusion.
 
 Sign-off is the installed ``signoff`` command, configured in
-``signoff/map_detector.toml``. ``make signoff`` rebuilds the design from a
-clean checkout to GDS and runs it. The project's own scripts cover what the
+``signoff/map_detector.toml``. A ``make signoff`` target that rebuilds the
+design from a clean checkout to GDS and runs it is planned but not written
+yet. The project's own scripts cover what the
 command does not measure: the gated-flop count, the idle and half-rate power
 ratios, the SLVT share, clock insertion delay, skew and the gated against free
 spread, utilisation, pin order and sides, a scan shift simulation through

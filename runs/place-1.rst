@@ -1,7 +1,7 @@
 place-1: first placement of the full design
 ===========================================
 
-Commit 2ef4d8c's flow on the RTL before commit 5363a5c, ``make place`` with
+Commit 2ef4d8c's flow on the RTL of commit bb33aa4, ``make place`` with
 NUM_CORES = 8 (25 minutes). This was the first run of the real RTL through
 synthesis, floorplan, power grid, scan replacement, global placement, resizing,
 scan stitching and detailed placement at 889 ps. Timing is at SS with ideal
