@@ -87,7 +87,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 ci:
 	$(MAKE) -j2 check-function place
-	$(MAKE) check-early check-floorplan
+	$(MAKE) check-early check-floorplan check-own
 	@echo "ci: every check passed"
 
 # Run the bench, coverage and mutants on the RTL
