@@ -20,7 +20,9 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run ORFS one target at a time: its floorplan recipe writes the .sdc beside
+# the .odb without naming it, which races under a parallel parent make.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(NUM_CORES)
