@@ -46,11 +46,11 @@ route estimate on the placed design.
    * - place-2
      - f309ce6
      - detailed placement
-     - PLACE2_WNS
-     - PLACE2_TNS
+     - 23.5 (worst slack)
+     - 0
      - not run
-     - PLACE2_OVERFLOW
+     - 0
      - not run
-     - PLACE2_CELLS
-     - PLACE2_UTIL
+     - 112,836
+     - 54.8% (54.3% at the floorplan)
      - place-2.rst

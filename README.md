@@ -19,12 +19,14 @@ tree, routing, GDS and the complete sign-off run are the next work.
 |---|---|---|---|
 | Useful symbols per cycle | at least 28 | 28.000 | bench `workload`, commit 5363a5c |
 | Segment latency | at most 512 cycles | 510 | bench `workload`, commit 5363a5c |
-| Setup at SS, placed | WNS no worse than -44 ps at placement | PLACE2_WNS | place-2 |
+| Setup at SS, placed | WNS no worse than -44 ps at placement | +23.5 ps worst slack, no failing endpoint | place-2 |
 | Global-route overflow, placed | 0 | 0 | place-2 |
-| Cells, first synthesis | about 48,000 planned | 112,603 | place-2 (see open items) |
-| Starting utilization | 54% | PLACE2_UTIL | place-2 |
-| Flops behind clock gates | at least 92% | 94.3% (synthesis) | place-2 |
-| SLVT share | at most 28% | PLACE2_SLVT (placed) | place-2 |
+| Cells | about 48,000 planned | 112,603 synthesised, 112,836 placed | place-2 (see open items) |
+| Starting utilization | 54% | 54.3% (54.8% placed) | place-2 |
+| Flops behind clock gates | at least 92% | 94.62% of 15,489 (placed) | place-2, `make check-shares` |
+| SLVT share | at most 28% | 0.02% (placed) | place-2, `make check-shares` |
+| No unknown output after reset | four-state simulation | no unknown sample, RTL and placed netlist | place-2, `make check-fourstate` |
+| Scan chains flushed | 17 chains | 16 chains of 960 flops on clk, one of 129 on pclk | place-2, `make check-scan` |
 | Core clock insertion and skew | 350 ps, 80 ps | not yet measured | |
 | Idle and half-rate power | 15% and 58% of full load | not yet measured | |
 | Static IR drop | 2% per rail | not yet measured | |
@@ -45,8 +47,9 @@ Open, each listed in `signoff/pending`:
 - The planned size: the first synthesis has 2.3 times the plan's 48,000
   cells, which the specification's limit of 96,000 cells (at most 1.5 times
   in synthesis) still covers.
-- Clock tree, routing, GDS, the sign-off run in both modes, the power ratios
-  and the scan shift simulation are not done yet.
+- Clock tree, routing, GDS, the sign-off run in both modes, the power ratios,
+  the clock insertion and skew figures and the hand-off views are not done
+  yet, so `make signoff` and `make views` do not exist yet.
 
 ## Using it
 
@@ -54,6 +57,8 @@ Open, each listed in `signoff/pending`:
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants on the RTL, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | The flow stage by stage into `build/flow/`, each redone when the content of its inputs changes |
+| `make check-own` | The project's own checks on the latest netlist: four-state reset simulation, scan shift through every chain, gated-flop and SLVT shares |
+| `make check-floorplan` | Holds the placed design and the flow settings to the floorplan targets |
 | `python3 -m unittest discover -s model` | The reference model's self-test |
 | `python3 model/gen_cases.py --check` | Compares the committed vectors in `tests/cases/` with the model |
 
