@@ -27,7 +27,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place clean-flow FORCE
+.PHONY: synth floorplan place cts clean-flow FORCE
 
 # Content stamps
 # A stage depends on the hash of its inputs, not on their dates, because a new
@@ -37,6 +37,7 @@ SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc flow/config.mk flow
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl
 REPORT_INPUTS = flow/report_place.tcl scripts/flow_paths.py scripts/flow_picture.py
+CTS_INPUTS = flow/config.mk flow/cts.tcl flow/cts_repair.tcl constraints/func.sdc
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -47,10 +48,12 @@ INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_report = $(REPORT_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
 
 synth: $(FLOW_RESULTS)/1_synth.odb $(FLOW_REPORTS)/cell_count.txt
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_REPORTS)/cell_count.txt $(FLOW_REPORTS)/place_summary.txt
+cts: $(FLOW_REPORTS)/clock_report.txt
 
 # OpenSTA's netlist reader takes no 'signed' on a port, which Yosys writes for
 # signed RTL ports, so it is taken out before the netlist is read.
@@ -78,6 +81,22 @@ $(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/report.
 	$(PYTHON) scripts/flow_paths.py $(addprefix $(FLOW_REPORTS)/3_worst_,paths.json sram_paths.json \
 	  output_paths.json gate_paths.json) | tee -a $@
 	$(PYTHON) scripts/flow_picture.py $(FLOW_REPORTS)/3_cells.txt $(FLOW_WORK)/place.png
+
+# Run the stage alone. The flow's own date checks would start synthesis again
+# after any edit of config.mk, while the stamps above already decide when the
+# stage is due.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+
+# Measure the tree at SS
+$(FLOW_REPORTS)/clock_report.txt: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=4_clock_report run
+	grep -E "^(clk|pclk|CLOCK CHECK)" $(FLOW_WORK)/logs/asap7/map_detector/base/4_clock_report.log > $@.new
+	mv $@.new $@
+	cat $@
+	grep -q "^CLOCK CHECK PASS" $@
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -99,7 +99,7 @@ module map_detector_tb;
   bit scan_toggle = 1'b0;
 
   // Keep loop bounds in variables so that Verilator does not unroll the loops.
-  // Unrolled, every inlined call of a helper grows the build by hundreds of MB.
+  // Unrolled, every inlined call of such a function grows the build by hundreds of MB.
   int lane_count = LANES;
   int symbol_count = SEG_LEN;
   int beat_count = BEATS;
