@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at
 SS with ideal clocks and placement parasitics, 5% OCV and 27 ps setup
-uncertainty. Hold is not judged before the clock tree, and no run has reached
+uncertainty. Hold is judged from the clock tree on, and no run has reached
 detailed routing, so there is no DRC count yet. Overflow is that of the global
 route estimate on the placed design.
 
@@ -54,3 +54,14 @@ route estimate on the placed design.
      - 112,836
      - 54.8% (54.3% at the floorplan)
      - place-2.rst
+   * - cts-1
+     - f309ce6
+     - clock tree and repair
+     - -77.8
+     - -98.6
+     - -79.5 SS, -60.9 FF
+     - not run
+     - not run
+     - 112,836 and 21,000 hold buffers
+     - not measured
+     - cts-1.rst

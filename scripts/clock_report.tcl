@@ -1,0 +1,191 @@
+# Clock tree report
+
+# Stop with a failure on any error
+proc fail {message} {
+  puts "CLOCK CHECK FAIL ($message)"
+  exit 1
+}
+
+# Return an environment variable or a default
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set odb_file [setting CLOCK_ODB [file join [setting RESULTS_DIR ""] 4_cts.odb]]
+set sdc_file [setting CLOCK_TREE_SDC ""]
+set latency_limit [setting CLOCK_LATENCY_LIMIT 350]
+set skew_limit [setting CLOCK_SKEW_LIMIT 80]
+
+# Load the SS corner and the database
+if {[catch {
+  foreach lib [setting SLOW_LIB_FILES ""] {
+    read_liberty $lib
+  }
+  read_db $odb_file
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  source $sdc_file
+  set_propagated_clock [all_clocks]
+} message]} {
+  fail "cannot load the design: $message"
+}
+puts "design $odb_file at SS, constraints $sdc_file"
+report_worst_slack -max -digits 1
+
+set block [ord::get_db_block]
+
+# Walk the clock network from a port
+# Buffers and inverters pass the state on, a clock gate marks its branch as
+# gated. Returns a dictionary of sink pins (odb) to gated or free.
+proc clock_sinks {port_name} {
+  global block
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "no net on port $port_name"
+  }
+  set sinks {}
+  set queue [list [list [$port getNet] free]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net state
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend queue [list $next $state]
+        }
+      } elseif {[string match "ICG*" $master]} {
+        if {[[$load getMTerm] getName] eq "CLK"} {
+          lappend queue [list [[$inst findITerm GCLK] getNet] gated]
+        }
+      } else {
+        dict set sinks $load $state
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return the late SS clock latency at a pin in ps
+proc latency {iterm clock_name} {
+  set pin [get_pins [$iterm getName]]
+  set vertex [lindex [$pin vertices] 0]
+  set worst ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "* $clock_name ^ (clock prop)*" [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$worst eq "" || $time > $worst} {
+      set worst $time
+    }
+  }
+  $paths finish
+  return $worst
+}
+
+# Summarise a list of latencies
+proc summary {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $low [expr {$sum / [llength $values]}] $high]
+}
+
+# Measure one clock
+proc measure {clock_name port_name} {
+  set all {}
+  set by_state {gated {} free {}}
+  set missing 0
+  set sram_pins 0
+  dict for {iterm state} [clock_sinks $port_name] {
+    set master [[$iterm getInst] getMaster]
+    set time [latency $iterm $clock_name]
+    if {$time eq ""} {
+      incr missing
+      continue
+    }
+    incr sram_pins [$master isBlock]
+    lappend all $time
+    dict lappend by_state $state $time
+  }
+  if {[llength $all] == 0} {
+    fail "$clock_name reaches no clock pin"
+  }
+  if {$missing > 0} {
+    puts "$clock_name: $missing sinks carry no arrival of $clock_name"
+  }
+  lassign [summary $all] low mean high
+  puts [format "%s: %d sinks (%d SRAM), insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps" \
+    $clock_name [llength $all] $sram_pins $low $mean $high [expr {$high - $low}]]
+  set means {}
+  foreach state {gated free} {
+    set values [dict get $by_state $state]
+    if {[llength $values] == 0} {
+      puts "$clock_name $state: no sinks"
+      continue
+    }
+    lassign [summary $values] state_low state_mean state_high
+    dict set means $state $state_mean
+    puts [format "%s %s: %d sinks, min %.1f mean %.1f max %.1f ps" \
+      $clock_name $state [llength $values] $state_low $state_mean $state_high]
+  }
+  if {[dict size $means] == 2} {
+    puts [format "%s gated against free: mean spread %.1f ps" \
+      $clock_name [expr {[dict get $means gated] - [dict get $means free]}]]
+  }
+  return [list $low $high $missing]
+}
+
+# Reject a database without a tree
+set root [[$block findBTerm clk] getNet]
+set direct [llength [$root getITerms]]
+puts "clk port drives $direct pins directly"
+if {$direct > 4} {
+  fail "no clock tree, the clk port drives $direct pins"
+}
+
+# Measure both clocks
+if {[catch {
+  lassign [measure clk clk] low high missing
+  measure pclk pclk
+} message]} {
+  fail "cannot measure: $message"
+}
+
+# Hold the core clock to its limits
+set faults {}
+if {$missing > 0} {
+  lappend faults "$missing clk sinks untimed"
+}
+if {$high > $latency_limit} {
+  lappend faults [format "insertion %.1f ps over %s ps" $high $latency_limit]
+}
+if {$high - $low > $skew_limit} {
+  lappend faults [format "skew %.1f ps over %s ps" [expr {$high - $low}] $skew_limit]
+}
+if {[llength $faults] > 0} {
+  fail [join $faults ", "]
+}
+puts [format "CLOCK CHECK PASS (clk insertion %.1f ps within %s, skew %.1f ps within %s)" \
+  $high $latency_limit [expr {$high - $low}] $skew_limit]
