@@ -55,7 +55,8 @@ the placed database::
     SHARES PASS (gated 94.62% of 15489 flops, SLVT 0.02% of 112836 cells; 17 s)
 
 The whole ``make ci`` took 26 minutes, with synthesis kept from an earlier
-run in the same clone (a clean start adds about 4 minutes). The control
+run in the same clone. A second clean clone, of commit 18d0695, ran it from
+nothing in 33 minutes and gave the same figures. The control
 mutants stayed at 13 of 20, the open item in ``signoff/pending``.
 
 What is still open
