@@ -117,7 +117,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-gds
 
-# ECO on the routed database (not yet part of make signoff)
+# ECO on the routed database
+# Its result is the signed-off design: make signoff builds it, and the own
+# checks, the views and the sign-off configuration read it.
 include mk/eco.mk
 
 # Show that the clock check fails on flops taken off the tree
@@ -175,7 +177,7 @@ check-floorplan-selftest: $(PLACED_ODB)
 # exists, else the netlist written from the placed database.
 CHECKS = build/checks
 PLACED_NETLIST = $(CHECKS)/placed.v
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 OWN_CHECKS = fourstate scan shares
 .PHONY: placed-netlist check-own check-own-selftest $(addprefix check-,$(OWN_CHECKS)) \
@@ -230,8 +232,8 @@ check-shares-selftest: $(NETLIST_STEP)
 	$(PYTHON) scripts/check_shares.py --selftest --netlist $(CHECK_NETLIST) 2>&1 | tee $(CHECKS)/shares_selftest.log
 
 # Checks of the final database
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 .PHONY: check-floorplan-final check-clock-final
 
 # Hold the routed design to the floorplan, pin and utilization targets
@@ -251,17 +253,38 @@ check-clock-final:
 	  | tee $(CHECKS)/clock_final.txt
 	grep -q "^CLOCK CHECK PASS" $(CHECKS)/clock_final.txt
 
+# Hold the trunk and the top tree levels to their rule and to M6 and M7
+FINAL_DEF = $(ECO_RESULTS)/6_final.def
+.PHONY: check-clock-wires check-clock-wires-selftest
+check-clock-wires:
+	test -f $(FINAL_DEF)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/clock_wires.py $(FINAL_DEF) 2>&1 | tee $(CHECKS)/clock_wires.txt; exit $${PIPESTATUS[0]}
+
+# Show that the wire check fails on trunk nets without their rule
+check-clock-wires-selftest:
+	test -f $(FINAL_DEF)
+	mkdir -p $(CHECKS)
+	sed -E '/^ *- clk_root_[0-9]+_net /s/ \+ NONDEFAULTRULE clock_trunk//' $(FINAL_DEF) > $(CHECKS)/no_rule.def
+	if $(PYTHON) scripts/clock_wires.py $(CHECKS)/no_rule.def > $(CHECKS)/clock_wires_selftest.log 2>&1; then \
+	  echo "clock wire check passed root nets without their rule"; exit 1; fi
+	grep -E "clk_root_[0-9]+_net .*rule None" $(CHECKS)/clock_wires_selftest.log
+	rm -f $(CHECKS)/no_rule.def
+	@echo "clock wire check selftest: the root nets without their rule failed as they must"
+
 # Sign-off
-# Builds every result from the committed files through to the GDS, then runs
+# Builds every result from the committed files through the ECO stage to its
+# GDS, then runs
 # the command and every own check, and fails if any of them failed. The
 # command's figures land in build/signoff/map_detector, the own checks' in
 # build/checks.
 SIGNOFF_JOBS ?= 6
-OWN_FINAL = check-fourstate check-scan check-shares check-power check-clock-final check-floorplan-final
+OWN_FINAL = check-fourstate check-scan check-shares check-power check-clock-final check-clock-wires \
+  check-floorplan-final
 .PHONY: signoff signoff-run signoff-own
 
 signoff:
-	$(MAKE) final
+	$(MAKE) eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

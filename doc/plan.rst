@@ -464,6 +464,20 @@ skew are therefore measured on the routed tree with its extracted parasitics
 step, and residual hold misses are repaired by the ECO on the routed
 database.
 
+Revision after run route-2: the routed tree measured 329.6 to 390.4 ps with
+60.8 ps of skew. The extraction prices the 0.16 um wire at the platform's
+single-width resistance (12.5 ohm/um on M7), so the rule buys no resistance
+in the sign-off's parasitics, and buffer delay sets the trunk's delay: four
+BUFx16f stages took 115 ps from the port to the root, and BUFx24, whose
+intrinsic delay is the larger, took 25 to 35 ps a level. The ECO stage
+therefore rebuilds the top of the tree on the routed database: two BUFx12f
+trunk stages, at the port and half-way to the root, and BUFx12f at the root
+and the first two levels, about 52 ps sooner on route-2's extracted wires
+(run route-2, Routed clock tree). The rest of the tree is unchanged. The
+tree script still builds the four-stage trunk, so that the routed base
+database of route-2 is rebuilt as it was, and the next full run should move
+the change into it.
+
 Sizes and margins
 -----------------
 

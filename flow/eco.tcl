@@ -3,7 +3,7 @@
 # Load the routed database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
+read_db [expr {$::env(ECO_STEP) eq "extract" ? $::env(ECO_ODB) : $::env(ECO_NAMED_ODB)}]
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -22,12 +22,38 @@ proc report_eco {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Rename top-level cells and nets with a bracket inside their name
+# The scan stitch named its port buffers after the port, as scan_in[7]_buffer.
+# A SPEF names such a cell scan_in\[7\]_buffer, which no reader maps back to
+# the cell, so its nets got no parasitics in the flow or in sign-off (run
+# route-2, parasitics and power). The cells and nets take underscores instead.
+proc rename_bracketed {block} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first / $name] < 0 && [regexp {\[[0-9]+\].} $name]} {
+      $inst rename [regsub -all {\[([0-9]+)\]} $name {_\1}]
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string first / $name] < 0 && [regexp {\[[0-9]+\].} $name]} {
+      $net rename [regsub -all {\[([0-9]+)\]} $name {_\1}]
+      incr renamed
+    }
+  }
+  puts "eco: $renamed cells and nets renamed"
+}
+
 # Extract the routed wires
 # Extraction re-encodes every net's wire in the database it runs on and drops
 # the router's patch shapes. A detailed route in that session then reads every
 # net as routed but broken, so extraction runs in a session of its own and the
 # repair session only reads its SPEF.
 if {$::env(ECO_STEP) eq "extract"} {
+  rename_bracketed $block
+  write_db $::env(ECO_NAMED_ODB)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
@@ -60,6 +86,80 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Shorten the clock trunk and lighten the upper tree levels
+# Route-2's extracted tree reached 390.4 ps at SS against 350 ps. Its trunk
+# was four BUFx16f at 67 um steps, 115 ps from the port to the root, where
+# buffer delay outweighs the M7 wire (12.5 ohm/um). On the same extracted
+# wires, two BUFx12f at 135 um steps came 30 ps sooner to the root output,
+# and BUFx12f in place of BUFx24 at the root and the first two levels 22 ps
+# sooner, since BUFx24 has the larger intrinsic delay (run route-2, Clock
+# insertion). Every new master is narrower than the old one, so each cell
+# keeps its place.
+set_routing_layers -clock M6-M7
+proc trunk_chain {block} {
+  set chain {}
+  set net [[$block findBTerm clk] getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clk_trunk_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $chain
+}
+set trunk_master [[ord::get_db] findMaster $::env(ECO_TRUNK_MASTER)]
+set chain [trunk_chain $block]
+puts "eco: clock trunk of [llength $chain] buffers"
+if {[llength $chain] == 4} {
+  lassign $chain t0 t1 t2 t3
+  set t0_net [[$t0 findITerm Y] getNet]
+  set t1_net [[$t1 findITerm Y] getNet]
+  set t2_net [[$t2 findITerm Y] getNet]
+  set t3_net [[$t3 findITerm Y] getNet]
+  set roots {}
+  foreach iterm [$t3_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots $iterm
+    }
+  }
+  [$t2 findITerm A] disconnect
+  [$t2 findITerm A] connect $t0_net
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $t2_net
+  }
+  foreach inst [list $t1 $t3] {
+    puts "eco: removed clock trunk buffer [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+  foreach net [list $t1_net $t3_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+  }
+  set chain [list $t0 $t2]
+}
+foreach inst $chain {
+  $inst swapMaster $trunk_master
+}
+set level_master [[ord::get_db] findMaster $::env(ECO_LEVEL_MASTER)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(root|node1|node2)_[0-9]+$} [$inst getName]]} {
+    $inst swapMaster $level_master
+    incr swapped
+  }
+}
+puts "eco: clock trunk [llength $chain] x $::env(ECO_TRUNK_MASTER), $swapped upper level buffers $::env(ECO_LEVEL_MASTER)"
 
 # Buffer each scan output that its chain's last flop drives directly
 # The chains are stitched after the flow buffers its ports, so that flop can

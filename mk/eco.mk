@@ -18,9 +18,13 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(ECO_THREADS) \
   FLOW_VARIANT=$(ECO_VARIANT) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# The clock tree's trunk and upper levels take these masters (flow/eco.tcl).
+ECO_TRUNK_MASTER = BUFx12f_ASAP7_75t_SL
+ECO_LEVEL_MASTER = BUFx12f_ASAP7_75t_SL
 ECO_SESSION = $(ECO_ORFS) \
   ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc \
-  ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef
+  ECO_NAMED_ODB=$(ECO_RESULTS)/5_4_eco_named.odb ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef \
+  ECO_TRUNK_MASTER=$(ECO_TRUNK_MASTER) ECO_LEVEL_MASTER=$(ECO_LEVEL_MASTER)
 
 .PHONY: eco
 

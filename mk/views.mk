@@ -7,9 +7,9 @@
 VIEWS = build/views
 VIEWS_WORK = $(VIEWS)/work
 VIEWS_LOGS = $(VIEWS)/logs
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB ?= $(FINAL_ODB)
+VIEWS_SPEF ?= $(FINAL_SPEF)
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 VIEWS_THREADS ?= 4
 VIEWS_FILES = $(addprefix $(VIEWS)/map_detector,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)

@@ -133,13 +133,13 @@ is judged from the clock tree on. Overflow is that of the global route
      - route-1.rst
    * - route-2
      - f309ce6
-     - global route (detailed route running)
-     - -2.3 (worst slack)
-     - -2.6
-     - +10.0 (global route estimate)
+     - routed, GDS and sign-off
+     - 15.3 (worst slack, sign-off)
      - 0
-     - not run
-     - 131,557 with 7,265 hold buffers
+     - -20.3 FF (22 endpoints, scan inputs without parasitics)
+     - 0
+     - 0 (router), drc pass
+     - 131,557 at global route with 7,265 hold buffers; 108,853 by the command's count
      - 56.3%
      - route-2.rst
 

@@ -148,3 +148,91 @@ and upper-level wire on M6 and M7 at 0.16 um (91.3% of it), and failed:
 its net pattern also takes the 90 level-3 nets (``clk_node3``), which carry
 no rule, so the pattern is wrong, and the short ``clk`` port net lies 81% on
 M6 and M7. The routed clock measurement and the sign-off have not run.
+
+Routed clock tree
+-----------------
+
+``make check-clock-final`` on ``6_final.odb`` with ``6_final.spef`` at SS:
+
+=============================  ==================  ==================
+Figure at SS                   route-1 (routed)    route-2 (routed)
+=============================  ==================  ==================
+Insertion min / mean / max     350.1 / 409.2 /     329.6 / 365.9 /
+                               475.8 ps            390.4 ps
+Skew                           125.7 ps            60.8 ps
+Gated against free, mean       15.0 ps             5.0 ps
+Port registers from the mean   74.6 ps             30.9 ps (0 over
+                                                   44.45 ps)
+pclk insertion, skew           not recorded        129.5 to 139.6 ps,
+                                                   10.1 ps
+=============================  ==================  ==================
+
+Skew and the port window are met; insertion misses 350 ps by 40.4 ps. The
+latest sink, in ps: the port's BUFx2 driving cell brings the first trunk
+buffer's input to 35.9, the four BUFx16f trunk stages reach the root's input
+at 150.9, the root, first and second levels (BUFx24) the third level's input
+at 303.2, and the leaf, gate copy and register end at 390.4.
+
+The extracted trunk nets of 66 um have about 1,000 ohm and 7 fF each: 815
+ohm on M7, 12.5 ohm/um, the platform's single-width figure, although the
+wire is 0.16 um wide, and the rest in the via stacks. The extraction rules
+give the wider wire no lower resistance, so buffer delay (21 to 27 ps a
+stage) sets the trunk's delay. Two what-ifs on this database, each keeping
+the extracted wires:
+
+- Masters swapped in place on the routed database (``openroad``, SPEF read,
+  the clock report's latency walk): BUFx12f in place of BUFx24 at the root
+  and the first two levels gave 368.1 ps (BUFx16f 375.1, BUFx10 375.7, BUFx8
+  386.2); BUFx12f at the third level as well, 366.1 ps.
+- A chain of trunk buffers over 270 um of M7 with the extracted resistance
+  and capacitance per um and via stacks (``sta``, SS): to the output of a
+  BUFx12f root, four BUFx16f took 130.6 ps, two BUFx16f 105.0 ps and two
+  BUFx12f 100.2 ps, with a 54 ps slew at the root's input.
+
+Together these predict about 338 ps, which the ECO stage builds: two BUFx12f
+trunk stages at the port and half-way, and BUFx12f at the root and the first
+two levels (``flow/eco.tcl``). The next full run should build this tree in
+``flow/cts.tcl``.
+
+``scripts/clock_wires.py`` with its pattern corrected (the trunk, the root
+and the first two levels) read 46 nets, 95.6% of their wire on M6 and M7,
+and failed on four: ``clk_node1_323_net`` (125.4 um, 33.5 um of it on M3,
+which is on the latest sink's path), and ``clk_node2_195_net``,
+``clk_node2_484_net`` and ``clk_node2_502_net`` (80%, 0% and 81%). Nets under
+10 um are now held to the rule only (``--min-length``), as the 3.4 um port
+net's via stack outweighs its M6 and M7 wire. ``make check-clock-wires`` runs
+it on the final DEF, and its selftest fails the root nets with their rule
+taken out.
+
+Sign-off
+--------
+
+``signoff run signoff/map_detector.toml -j 6`` on ``6_final.odb`` and
+``6_final.gds`` (its own output folder, not recorded), 19:21 after 59
+minutes: SIGNOFF FAIL, 22 groups passed; power, ir, parasitics, slack,
+clocks, electrical and record failed.
+
+- parasitics, power and ir: the 34 scan port buffers are named after their
+  port (``scan_in[10]_buffer``). The SPEF writes ``scan_in\[10\]_buffer``,
+  which neither the flow's reader nor the command's maps back to the cell,
+  so 68 nets have no or partial parasitics and the power analysis stops
+  (``instance scan_in\[10\]_buffer:A not found``). The record group then
+  misses ``power_mw``.
+- slack: hold misses on ``scan_in[7]`` into a scan input, -15.3 ps at SS,
+  -19.0 ps at TT and -20.3 ps at FF (22 of 33,719 endpoints at FF), on the
+  scan input nets that have no parasitics. Setup: +15.3 ps.
+- clocks and electrical: every item passed; each failed only on a pending
+  row under which nothing fails any more (port skew, clock slew at TT, slew,
+  port buffers). The rows are removed.
+- drc passed on 146 of 729 windows; routing, lvs, grid, crossings, bench,
+  gatesim, coverage, mutants, goals and the rest passed.
+
+The ECO stage renames the 34 cells to ``scan_in_10_buffer`` and so on before
+its extraction. In the flow's own timing, the ECO's slow-corner hold before
+repair moved from -8.0 ps without the rename to +22.4 ps with it.
+
+.. image:: route-2.png
+
+M3 to M7 of the base variant's GDS (``scripts/layout_picture.py --layers
+30,40,50,60,70``), before the ECO. The SRAMs are the dark blocks, and the M8
+and M9 straps are left out.

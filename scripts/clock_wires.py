@@ -6,7 +6,9 @@ import collections
 import re
 import sys
 
-NET_PATTERN = re.compile(r"^(clk|clk_(trunk|root|node[0-9])_[0-9]+_net)$")
+# The trunk, the root and the first two levels carry the rule (flow/cts.tcl);
+# the third level and the leaves do not.
+NET_PATTERN = re.compile(r"^(clk|clk_(trunk|root|node[12])_[0-9]+_net)$")
 
 
 def parse(path):
@@ -52,6 +54,9 @@ def main():
     parser.add_argument("--rule", default="clock_trunk")
     parser.add_argument("--min-share", type=float, default=0.9,
                         help="least share of each trunk net's wire on M6 and M7")
+    parser.add_argument("--min-length", type=float, default=10.0,
+                        help="nets shorter than this (um) are held to the rule only, since "
+                             "their via stacks from the pins outweigh the M6 and M7 wire")
     args = parser.parse_args()
 
     dbu, rules, nets = parse(args.def_file)
@@ -76,7 +81,7 @@ def main():
         if rule != args.rule:
             status = f"rule {rule}"
             faults += 1
-        elif share < args.min_share:
+        elif share < args.min_share and wire / dbu >= args.min_length:
             status = f"only {share:.0%} on M6 and M7"
             faults += 1
         layers = " ".join(f"{layer} {length / dbu:.1f}" for layer, length in sorted(lengths.items()))

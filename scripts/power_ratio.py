@@ -24,7 +24,7 @@ CLOCK_GATE_MODEL = POWER_TESTS / "icg_cell.v"
 ESTIMATE_SCRIPT = POWER_TESTS / "estimate.tcl"
 REPORT_SCRIPT = POWER_TESTS / "report_power.tcl"
 CONSTRAINTS = ROOT / "constraints" / "func.sdc"
-FINAL_RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "map_detector" / "base"
+FINAL_RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "map_detector" / "eco"
 TOP = "map_detector"
 MEMORY = fourstate_sim.MEMORY
 

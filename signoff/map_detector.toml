@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/map_detector/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/map_detector/base/6_final.odb"
-gds = "build/flow/results/asap7/map_detector/base/6_final.gds"
+odb = "build/flow/results/asap7/map_detector/eco/6_final.odb"
+gds = "build/flow/results/asap7/map_detector/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -8,22 +8,31 @@ two 6-bit info-bit LLRs per useful symbol to the FEC, 28 useful symbols per
 cycle at 1.125 GHz. It is one flat level on ASAP7, with its settings written
 over APB on an asynchronous 250 MHz clock.
 
-![Routed layout](runs/route-1.png)
+![Routed layout](runs/route-2.png)
 
-The design is **not signed off**. The first full pass took the frozen RTL
-through scan, clock tree, routing and GDS (run route-1), and `signoff run`
-gave SIGNOFF FAIL: 23 check groups passed and five failed (crossings, ir,
-slack, clocks and electrical). Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The second full pass (run route-2) took the
+frozen RTL through scan, a scripted H-tree for the core clock, routing and
+GDS, and `signoff run` on it gave SIGNOFF FAIL: 22 check groups passed, and
+power, ir, parasitics, slack, clocks, electrical and record failed. Clocks and
+electrical failed only on pending rows under which nothing fails any more:
+route-1's port-register skew, clock slew, slew and port-buffer misses are
+closed. The other failures have two causes:
 
-A second pass (run route-2) is under way with the fixes for each miss: a
-scripted H-tree for the core clock with ICGx8DC gate copies and a 0.16 um
-trunk on M6 and M7, a denser M8 and M9 mesh that also reaches a VDD rail the
-old grid missed, a buffer on every scan port, and a 20% slew margin with a
-100 um wire limit at global route. It has reached detailed routing, with no
-global-route overflow, a worst setup slack of -2.3 ps on the global-route
-estimate and 7,265 hold buffers (route-1: 10,842). Its routed figures, the ECO
-stage and its sign-off are not in yet, so every measured figure below is
-still route-1's unless it names route-2.
+- The 34 scan port buffers were named after their ports (`scan_in[10]_buffer`).
+  A SPEF names such a cell in a form that no reader maps back, so 68 nets had
+  no parasitics: the power and ir groups stopped, and scan inputs missed hold
+  by up to 20.3 ps at FF on wires that were not timed.
+- The routed tree's insertion delay is 390.4 ps at SS (at most 350 ps), with
+  60.8 ps of skew. The extraction gives the 0.16 um trunk no lower resistance
+  than a minimum wire, so buffer delay sets it.
+
+The ECO stage on the routed database (`make eco`, now part of `make signoff`)
+renames the buffers before its extraction, rebuilds the top of the clock tree
+with two BUFx12f trunk stages and BUFx12f upper levels (about 338 ps predicted
+on route-2's extracted wires), and repairs hold at both corners. Its detailed
+route was still running when this was written, so its figures and its
+sign-off are not in. Every pending row in `signoff/pending` gives its best
+figure and cause.
 
 The RTL is frozen at commit f309ce6, the last change to `rtl/`. The core
 outline of 265.68 um square in a 270 um die (72,900 um2) comes from its
@@ -34,20 +43,20 @@ from run place-4 on. Changes after the freeze are made in the flow or by ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Useful symbols per cycle | at least 28 | 28 | route-1 sign-off, bench `workload` |
-| Segment latency | at most 512 cycles | 510 | route-1 sign-off, bench `workload` |
-| Setup, SS, both modes | no violation | +27.7 ps worst slack | route-1 sign-off |
-| Hold, SS and FF, both modes | no violation | -4.9 ps at FF, 4 of 33,713 endpoints | route-1 sign-off |
-| Die area | 72,900 um2 (270 um square) | 72,900 um2 | route-1 sign-off |
+| Useful symbols per cycle | at least 28 | 28 | route-2 sign-off, bench `workload` |
+| Segment latency | at most 512 cycles | 510 | route-2 sign-off, bench `workload` |
+| Setup, SS, both modes | no violation | +15.3 ps worst slack | route-2 sign-off |
+| Hold, SS and FF, both modes | no violation | -20.3 ps at FF, 22 of 33,719 endpoints, all from scan inputs whose nets had no parasitics | route-2 sign-off |
+| Die area | 72,900 um2 (270 um square) | 72,900 um2 | route-2 sign-off |
 | Starting utilization | 54% | 53.9% at the floorplan, 56% routed | place-4, route-1 |
-| Cells | at most 1.5 times the planned 230,000 in synthesis | 114,570 synthesised, 133,898 routed | route-1 sign-off |
-| Core clock insertion at SS | at most 350 ps | 350.1 to 475.8 ps | route-1, `make check-clock-final` |
-| Core clock skew at SS | at most 80 ps | 125.7 ps | route-1, `make check-clock-final` |
+| Cells | at most 1.5 times the planned 230,000 in synthesis | 114,570 synthesised; 108,853 by the command's count of the routed design | route-2 sign-off |
+| Core clock insertion at SS | at most 350 ps | 329.6 to 390.4 ps | route-2, `make check-clock-final` |
+| Core clock skew at SS | at most 80 ps | 60.8 ps | route-2, `make check-clock-final` |
 | Flops behind clock gates | at least 92% | 94.62% of 15,489 | route-1, `make check-shares` |
 | SLVT share of cells | at most 28% | 0.32% of 126,012 | route-1, `make check-shares` |
 | Idle and half-rate standard-cell power | at most 15% and 58% of full load | 10.9% and 57.2% | route-1, `make check-power` |
-| Static IR drop | at most 2% per rail | VDD 2.991%, VSS within the limit | route-1 sign-off |
-| Power at TT, workload | reported | 157.9 mW | route-1 sign-off |
+| Static IR drop | at most 2% per rail | VDD 2.991% on route-1; 1.159% and 1.209% with the new grid on a rebuilt copy of route-1; not measured on route-2 (the ir group stopped on the parasitics) | route-1 sign-off, route-2 record |
+| Power at TT, workload | reported | 157.9 mW on route-1; not measured on route-2 | route-1 sign-off |
 
 ## Size
 
@@ -68,29 +77,26 @@ half.
 
 ## Sign-off
 
-`signoff run signoff/map_detector.toml` ran complete on the routed GDS of
-run route-1, in both modes at SS, TT and FF, with flat timing. These groups
-passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, placement, macros, grid, routing, power, lvs, drc, corners,
-parasitics, sdc, constrained, exceptions and goals. Antenna is not
-applicable, since the kit has no antenna rules. The figures are recorded in
-`runs/signoff.csv`, which `signoff run --record` wrote.
+`signoff run signoff/map_detector.toml -j 6` ran complete on the routed GDS
+of run route-2 (base variant, before the ECO), in both modes at SS, TT and FF,
+with flat timing, and ended SIGNOFF FAIL. These groups passed: lock, size,
+design, structure, placement, grid, equiv, rtl, coverage, lvs, bench, macros,
+crossings, gatesim, exceptions, constrained, sdc, corners, routing, mutants,
+drc and goals. Antenna is not applicable, since the kit has no antenna rules.
+The run was not recorded; `runs/signoff.csv` still holds route-1's figures,
+which `signoff run --record` wrote.
 
 | Group | Item | Figure |
 |---|---|---|
-| slack | hold at FF, func and shift | -4.9 ps, 4 endpoints |
-| electrical | slew at SS, TT and FF | 13 pins over 320 ps at SS, worst 401.7 ps |
-| electrical | port buffers | 7 scan outputs driven straight from a flop |
-| clocks | port register skew, func | 15 of 1,063 port registers over 44.45 ps at SS, worst 54.5 ps |
-| clocks | clock slew at TT | 113 pins over 60 ps, worst 64.7 ps |
-| ir | static drop on VDD | 2.991% (at most 2%) |
-| crossings | the reset entry for the shift mode | matched nothing, since the command does not search shift |
+| parasitics | every loaded net annotated, SS, TT and FF | 68 of 126,093 nets without or with partial parasitics, the scan port nets |
+| power, ir | the analysis | stopped: `instance scan_in\[10\]_buffer:A not found` |
+| slack | hold in func and shift | -20.3 ps at FF (22 endpoints), -15.3 ps at SS, -19.0 ps at TT, from `scan_in[7]` |
+| clocks | port register skew, clock slew at TT | pass; failed only on the stale pending rows, now removed |
+| electrical | slew, port buffers | pass; failed only on the stale pending rows, now removed |
+| record | power_mw | not measured, since the power group stopped |
 
-The crossings entry was taken out of the configuration after this run. A run
-of the crossings group alone on the same database then passed. The other
-misses stand in `signoff/pending`. The hold and slew misses need an ECO round
-on the routed database, which the flow does not have yet, and the clock and
-IR misses need a new clock tree and more VDD feed in the grid.
+The naming fault and the clock insertion are answered by the ECO stage, whose
+sign-off has not run yet (run route-2, Sign-off).
 
 The release bar on control mutants stays unmet, and it is not in
 `signoff/pending`, because a row there fails every ordinary run in which the
@@ -121,17 +127,19 @@ failing on a bad input.
 | Scan shift through every chain | 17 chains flush, QN inversion allowed for | pass, 16 chains of 960 on clk and one of 129 on pclk | `make check-scan` |
 | Gated-flop and SLVT shares | at least 92%, at most 28% | pass, 94.62% and 0.32% | `make check-shares` |
 | Idle and half-rate power | at most 15% and 58% of full load | pass, 10.9% and 57.2% (SRAM figures are estimates) | `make check-power` |
-| Clock insertion, skew, gated against free | 350 ps, 80 ps, reported | fail, 475.8 ps and 125.7 ps, spread 15.0 ps | `make check-clock-final` |
+| Clock insertion, skew, gated against free | 350 ps, 80 ps, reported | fail on route-2, 390.4 ps; skew 60.8 ps and spread 5.0 ps pass | `make check-clock-final` |
+| Trunk and upper clock levels on their rule, M6 and M7 | every net on `clock_trunk`, at least 90% of its wire on M6 and M7 | fail on route-2, four of 46 nets at 0% to 81% (95.6% of all their wire) | `make check-clock-wires` |
 | Utilization, pin order and sides | 54% start, plan's pin order | pass on the final database | `make check-floorplan-final` |
 
-All figures are from run route-1.
+The clock figures are from run route-2, the rest from run route-1: the own
+checks have not run on route-2's final database.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants on the RTL, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own netlist checks |
-| `make signoff` | Rebuilds every result from the committed files to GDS, runs `signoff run signoff/map_detector.toml` and then every own check, and fails if any of them failed |
+| `make signoff` | Rebuilds every result from the committed files through the ECO stage to its GDS, runs `signoff run signoff/map_detector.toml` and then every own check, and fails if any of them failed |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | The flow stage by stage into `build/flow/`, each redone when the content of its inputs changes. `make cts` also reports the clock tree |
 | `make views` | Writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) into `build/views/` from the final database |
 | `make views-check` | Reads every view back against the database: ports, LEF pin shapes and obstructions, Liberty arcs of 43 sample ports within 1 ps of the block's own (without derates) at SS and FF, GDS fill and SRAMs, SPEF annotation |
@@ -139,13 +147,15 @@ All figures are from run route-1.
 | `make power-doc POWER_RUN=...`, `pins-doc VIEWS_RUN=...`, `port-timing VIEWS_RUN=...` | Write `doc/power.rst`, `doc/pins.rst` and `doc/port_timing.rst` from the final database |
 | `make check-own` | The own checks on the latest netlist: four-state reset simulation, scan shift through every chain, gated-flop and SLVT shares |
 | `make check-power` | Idle and half-rate standard-cell power against full load, on the final netlist with its SPEF |
-| `make check-clock-final`, `check-floorplan-final` | Clock insertion and skew on the routed tree, and the floorplan, pin and utilization targets on the final database |
-| `make check-own-selftest`, `check-power-selftest`, `check-clock-selftest`, `check-floorplan-selftest` | Each own check on a bad input, which it must fail |
+| `make eco` | The ECO stage on the routed database: extraction, port-buffer renames, the rebuilt top of the clock tree, design and hold repair, incremental global and detailed route, final report and GDS, into `build/flow/results/asap7/map_detector/eco/` |
+| `make check-clock-final`, `check-clock-wires`, `check-floorplan-final` | Clock insertion and skew on the routed tree, the trunk's rule and layers in the final DEF, and the floorplan, pin and utilization targets on the final database |
+| `make check-own-selftest`, `check-power-selftest`, `check-clock-selftest`, `check-clock-wires-selftest`, `check-floorplan-selftest` | Each own check on a bad input, which it must fail |
 | `python3 -m unittest discover -s model` | The reference model's self-test |
 | `python3 model/gen_cases.py --check` | Compares the committed vectors in `tests/cases/` with the model |
 
-A full `make signoff` takes about four hours on 8 threads, most of it in
-detailed routing.
+A full `make signoff` takes about seven hours: about four to the base GDS on 8
+threads, about two and a half for the ECO stage, whose detailed route runs on
+4 threads and visits the whole die in each pass, and one for the command.
 
 The tools are those of the machine: the installed `signoff` command, which is
 the project's sign-off and which the project needs, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
@@ -179,7 +189,7 @@ derates aside, and with the functional derates the block's own arcs are up to
 - `doc/plan.rst`: the plan, which is the specification of the function,
   pipeline, memories, clocks, power and floorplan.
 - `doc/interface.rst`: ports, registers, framing, output timing and resets.
-- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power, at present from run route-1's database.
+- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power, at present from run route-1's database; they are to be rewritten from the ECO's database.
 - `doc/design_review.rst`: the faults found in the plan and their fixes.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
