@@ -253,6 +253,17 @@ check-clock-final:
 	  | tee $(CHECKS)/clock_final.txt
 	grep -q "^CLOCK CHECK PASS" $(CHECKS)/clock_final.txt
 
+# The same figures at FF, reported only, for the integration notes
+.PHONY: clock-report-ff
+clock-report-ff:
+	test -f $(FINAL_ODB) && test -f $(FINAL_SPEF)
+	mkdir -p $(CHECKS)
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=6_clock_report_ff CLOCK_CORNER=ff CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) run
+	grep -E "^(design|clk|pclk|CLOCK REPORT|  )" $(FLOW_WORK)/logs/asap7/map_detector/base/6_clock_report_ff.log \
+	  | tee $(CHECKS)/clock_final_ff.txt
+	grep -q "^CLOCK REPORT ONLY" $(CHECKS)/clock_final_ff.txt
+
 # Hold the trunk and the top tree levels to their rule and to M6 and M7
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 .PHONY: check-clock-wires check-clock-wires-selftest

@@ -21,7 +21,7 @@ set skew_limit [setting CLOCK_SKEW_LIMIT 80]
 
 # Load the SS corner and the database
 if {[catch {
-  foreach lib [setting SLOW_LIB_FILES ""] {
+  foreach lib [setting [expr {[setting CLOCK_CORNER ss] eq "ff" ? "FAST_LIB_FILES" : "SLOW_LIB_FILES"}] ""] {
     read_liberty $lib
   }
   read_db $odb_file
@@ -39,7 +39,7 @@ if {[catch {
 } message]} {
   fail "cannot load the design: $message"
 }
-puts "design $odb_file at SS, constraints $sdc_file, parasitics [expr {$spef_file eq "" ? "estimated from placement" : $spef_file}]"
+puts "design $odb_file at [string toupper [setting CLOCK_CORNER ss]], constraints $sdc_file, parasitics [expr {$spef_file eq "" ? "estimated from placement" : $spef_file}]"
 report_worst_slack -max -digits 1
 
 set block [ord::get_db_block]
@@ -279,20 +279,37 @@ proc port_flops {pattern direction} {
 
 set port_times {}
 set port_seen {}
+set stage_times {cr_* {} fec_* {}}
 foreach {pattern direction} {cr_* INPUT fec_* OUTPUT scan_in* INPUT scan_out* OUTPUT} {
   dict for {name inst} [port_flops $pattern $direction] {
+    set clock_pin [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set time [latency $clock_pin clk]
+    if {$time eq ""} {
+      continue
+    }
+    if {[dict exists $stage_times $pattern]} {
+      dict lappend stage_times $pattern $time
+    }
     if {[dict exists $port_seen $name]} {
       continue
     }
     dict set port_seen $name 1
-    set clock_pin [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
-    if {$clock_pin ne "NULL"} {
-      set time [latency $clock_pin clk]
-      if {$time ne ""} {
-        lappend port_times $time
-      }
-    }
+    lappend port_times $time
   }
+}
+# The input-stage registers of the lane inputs and the output-stage registers
+# of the LLR outputs, for balancing against the neighbours
+foreach {pattern label} {cr_* "input-stage (cr_*)" fec_* "output-stage (fec_*)"} {
+  set times [dict get $stage_times $pattern]
+  if {[llength $times] == 0} {
+    fail "no $label registers found"
+  }
+  lassign [summary $times] stage_low stage_mean stage_high
+  puts [format "clk %s registers: %d, insertion min %.1f mean %.1f max %.1f ps" \
+    $label [llength $times] $stage_low $stage_mean $stage_high]
 }
 if {[llength $port_times] > 0} {
   lassign [summary $port_times] port_low port_mean port_high
@@ -308,6 +325,11 @@ if {[llength $port_times] > 0} {
 }
 
 # Hold the core clock to its limits
+# The limits are at SS. At another corner the figures are reported only.
+if {[setting CLOCK_CORNER ss] ne "ss"} {
+  puts "CLOCK REPORT ONLY (corner [setting CLOCK_CORNER ss], the limits are judged at SS)"
+  exit 0
+}
 set faults {}
 if {$missing > 0} {
   lappend faults "$missing clk sinks untimed"
