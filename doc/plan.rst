@@ -476,7 +476,8 @@ and the first two levels, about 52 ps sooner on route-2's extracted wires
 (run route-2, Routed clock tree). The rest of the tree is unchanged. The
 tree script still builds the four-stage trunk, so that the routed base
 database of route-2 is rebuilt as it was, and the next full run should move
-the change into it.
+the change into it. On the ECO's routed database the tree measured 284.8 to
+339.7 ps with 55.0 ps of skew (run eco-1).
 
 Sizes and margins
 -----------------

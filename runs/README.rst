@@ -142,6 +142,17 @@ is judged from the clock tree on. Overflow is that of the global route
      - 131,557 at global route with 7,265 hold buffers; 108,853 by the command's count
      - 56.3%
      - route-2.rst
+   * - eco-1
+     - f309ce6
+     - ECO on route-2: renames, clock tree top rebuilt, hold repair, routed, GDS and sign-off
+     - 21.6 (worst slack, flow report)
+     - 0
+     - -8.7 FF (1 endpoint, sign-off)
+     - 0
+     - 0 (router)
+     - 132,041 (flow report)
+     - 56.3%
+     - eco-1.rst
 
 ``signoff.csv`` holds the sign-off figures of run route-1. The command wrote
 it (``signoff run --record``), and its record check compares later runs with

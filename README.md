@@ -8,31 +8,36 @@ two 6-bit info-bit LLRs per useful symbol to the FEC, 28 useful symbols per
 cycle at 1.125 GHz. It is one flat level on ASAP7, with its settings written
 over APB on an asynchronous 250 MHz clock.
 
-![Routed layout](runs/route-2.png)
+![Routed layout](runs/eco-1.png)
 
-The design is **not signed off**. The second full pass (run route-2) took the
-frozen RTL through scan, a scripted H-tree for the core clock, routing and
-GDS, and `signoff run` on it gave SIGNOFF FAIL: 22 check groups passed, and
-power, ir, parasitics, slack, clocks, electrical and record failed. Clocks and
-electrical failed only on pending rows under which nothing fails any more:
-route-1's port-register skew, clock slew, slew and port-buffer misses are
-closed. The other failures have two causes:
+The design is **not signed off**. Its latest database is the ECO stage's
+(run eco-1) on the routed database of the second full pass (run route-2).
+`signoff run` on it passed every group but two: slack, with one hold miss
+of 8.7 ps at FF on a pending row, and ir, which passed its drop items and
+failed only on a pending row that the run showed to be closed (see Sign-off).
+Three own checks stand open besides: half-rate power is 58.4% of full load
+against 58%, nine clock nets that the ECO rerouted lie partly below M6, and
+the hold miss. Every open item is a row in `signoff/pending` with its figure
+and cause.
+
+Route-2's sign-off had failed on two causes, which the ECO stage answered:
 
 - The 34 scan port buffers were named after their ports (`scan_in[10]_buffer`).
   A SPEF names such a cell in a form that no reader maps back, so 68 nets had
   no parasitics: the power and ir groups stopped, and scan inputs missed hold
-  by up to 20.3 ps at FF on wires that were not timed.
-- The routed tree's insertion delay is 390.4 ps at SS (at most 350 ps), with
-  60.8 ps of skew. The extraction gives the 0.16 um trunk no lower resistance
-  than a minimum wire, so buffer delay sets it.
+  by up to 20.3 ps at FF on wires that were not timed. The ECO renames them
+  before its extraction; parasitics, power and electrical now pass.
+- The routed tree's insertion delay was 390.4 ps at SS (at most 350 ps),
+  since the extraction gives the 0.16 um trunk no lower resistance than a
+  minimum wire and buffer delay sets it. The ECO cuts the trunk to two
+  BUFx12f stages and puts BUFx12f at the root and the first two levels: the
+  routed tree now measures 284.8 to 339.7 ps with 55.0 ps of skew.
 
-The ECO stage on the routed database (`make eco`, now part of `make signoff`)
-renames the buffers before its extraction, rebuilds the top of the clock tree
-with two BUFx12f trunk stages and BUFx12f upper levels (about 338 ps predicted
-on route-2's extracted wires), and repairs hold at both corners. Its detailed
-route was still running when this was written, so its figures and its
-sign-off are not in. Every pending row in `signoff/pending` gives its best
-figure and cause.
+The remaining hold miss is a write register into an SRAM data pin, whose
+clock the ECO's rerouted root net delays; the ECO's repair timed the rebuilt
+clock nets without parasitics and did not see it. One more round of hold
+repair on the extracted database is the fix, and its detailed route costs
+about 2 h 15 min (run eco-1).
 
 The RTL is frozen at commit f309ce6, the last change to `rtl/`. The core
 outline of 265.68 um square in a 270 um die (72,900 um2) comes from its
@@ -43,20 +48,20 @@ from run place-4 on. Changes after the freeze are made in the flow or by ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Useful symbols per cycle | at least 28 | 28 | route-2 sign-off, bench `workload` |
-| Segment latency | at most 512 cycles | 510 | route-2 sign-off, bench `workload` |
-| Setup, SS, both modes | no violation | +15.3 ps worst slack | route-2 sign-off |
-| Hold, SS and FF, both modes | no violation | -20.3 ps at FF, 22 of 33,719 endpoints, all from scan inputs whose nets had no parasitics | route-2 sign-off |
-| Die area | 72,900 um2 (270 um square) | 72,900 um2 | route-2 sign-off |
-| Starting utilization | 54% | 53.9% at the floorplan, 56% routed | place-4, route-1 |
-| Cells | at most 1.5 times the planned 230,000 in synthesis | 114,570 synthesised; 108,853 by the command's count of the routed design | route-2 sign-off |
-| Core clock insertion at SS | at most 350 ps | 329.6 to 390.4 ps | route-2, `make check-clock-final` |
-| Core clock skew at SS | at most 80 ps | 60.8 ps | route-2, `make check-clock-final` |
-| Flops behind clock gates | at least 92% | 94.62% of 15,489 | route-1, `make check-shares` |
-| SLVT share of cells | at most 28% | 0.32% of 126,012 | route-1, `make check-shares` |
-| Idle and half-rate standard-cell power | at most 15% and 58% of full load | 10.9% and 57.2% | route-1, `make check-power` |
-| Static IR drop | at most 2% per rail | VDD 2.991% on route-1; 1.159% and 1.209% with the new grid on a rebuilt copy of route-1; not measured on route-2 (the ir group stopped on the parasitics) | route-1 sign-off, route-2 record |
-| Power at TT, workload | reported | 157.9 mW on route-1; not measured on route-2 | route-1 sign-off |
+| Useful symbols per cycle | at least 28 | 28 | eco-1 sign-off, bench `workload` |
+| Segment latency | at most 512 cycles | 510 | eco-1 sign-off, bench `workload` |
+| Setup, SS, both modes | no violation | met (+21.6 ps in the flow's final report) | eco-1 sign-off |
+| Hold, SS and FF, both modes | no violation | -8.7 ps at FF, 1 of 33,719 endpoints (SRAM data pin), in func and shift | eco-1 sign-off |
+| Die area | 72,900 um2 (270 um square) | 72,900 um2 | eco-1 sign-off |
+| Starting utilization | 54% | 53.9% at the floorplan, 56.3% routed | place-4, eco-1 |
+| Cells | at most 1.5 times the planned 230,000 in synthesis | 114,570 synthesised; 108,853 by the command's count; 132,041 instances with taps and fill cells in the flow's final report | eco-1 |
+| Core clock insertion at SS | at most 350 ps | 284.8 to 339.7 ps | eco-1, `make check-clock-final` |
+| Core clock skew at SS | at most 80 ps | 55.0 ps | eco-1, `make check-clock-final` |
+| Flops behind clock gates | at least 92% | 94.62% of 15,489 | eco-1, `make check-shares` |
+| SLVT share of cells | at most 28% | 1.07% of 124,155 | eco-1, `make check-shares` |
+| Idle and half-rate standard-cell power | at most 15% and 58% of full load | 12.8% and 58.4% (half rate over) | eco-1, `make check-power` |
+| Static IR drop | at most 2% per rail | within the limit on both rails (the command); VDD 1.34%, VSS 1.07% in the flow's final report | eco-1 sign-off |
+| Power at TT, workload | reported | 121.9 mW, of which 25.2 mW in the SRAMs' typical model (estimate) | eco-1, `make check-power` |
 
 ## Size
 
@@ -77,26 +82,25 @@ half.
 
 ## Sign-off
 
-`signoff run signoff/map_detector.toml -j 6` ran complete on the routed GDS
-of run route-2 (base variant, before the ECO), in both modes at SS, TT and FF,
-with flat timing, and ended SIGNOFF FAIL. These groups passed: lock, size,
-design, structure, placement, grid, equiv, rtl, coverage, lvs, bench, macros,
-crossings, gatesim, exceptions, constrained, sdc, corners, routing, mutants,
-drc and goals. Antenna is not applicable, since the kit has no antenna rules.
-The run was not recorded; `runs/signoff.csv` still holds route-1's figures,
-which `signoff run --record` wrote.
+`signoff run signoff/map_detector.toml -j 8 --record` ran complete on the
+ECO's database and GDS (run eco-1, commit e818afc), in both
+modes at SS, TT and FF with flat timing, and ended SIGNOFF FAIL: 26 groups
+passed, slack was open on its pending row, and ir failed only because its
+pending row had nothing left under it (1.04% drop, 7.3 mV). The row is
+removed, and `signoff run --only ir` with the new pending list passed (its
+own output folder). Antenna is not applicable, since the kit has no antenna
+rules. `runs/signoff.csv` holds this run's figures, which `--record` wrote.
 
 | Group | Item | Figure |
 |---|---|---|
-| parasitics | every loaded net annotated, SS, TT and FF | 68 of 126,093 nets without or with partial parasitics, the scan port nets |
-| power, ir | the analysis | stopped: `instance scan_in\[10\]_buffer:A not found` |
-| slack | hold in func and shift | -20.3 ps at FF (22 endpoints), -15.3 ps at SS, -19.0 ps at TT, from `scan_in[7]` |
-| clocks | port register skew, clock slew at TT | pass; failed only on the stale pending rows, now removed |
-| electrical | slew, port buffers | pass; failed only on the stale pending rows, now removed |
-| record | power_mw | not measured, since the power group stopped |
+| slack | hold at FF, func and shift | -8.7 ps, 1 endpoint: `g_group[3].u_lane_group/write_data[183]` into `wd_in[183]` of `g_group[3].u_lane_group/g_bank[1].u_bank/u_ram` (open, pending) |
+| slack | setup at SS; hold at SS and TT | +21.6 ps; +25.8 and +9.4 ps |
+| clocks | skew, port-register skew, clock slew | 47.7 ps, 17.0 ps, 44.1 ps (pass) |
+| ir | static drop | 1.04% (pass) |
+| power | workload at TT | 161.3 mW, of which 74.3 mW in the SRAMs' Liberty (estimate) |
 
-The naming fault and the clock insertion are answered by the ECO stage, whose
-sign-off has not run yet (run route-2, Sign-off).
+Run route-2's sign-off, before the ECO, failed on the port-buffer names and
+the hold misses that followed from them (run route-2, Sign-off).
 
 The release bar on control mutants stays unmet, and it is not in
 `signoff/pending`, because a row there fails every ordinary run in which the
@@ -124,15 +128,15 @@ failing on a bad input.
 | Check | Target | Result | Target command |
 |---|---|---|---|
 | Four-state reset simulation (Icarus) | no unknown control output after reset | pass on the RTL and the final netlist | `make check-fourstate` |
-| Scan shift through every chain | 17 chains flush, QN inversion allowed for | pass, 16 chains of 960 on clk and one of 129 on pclk | `make check-scan` |
-| Gated-flop and SLVT shares | at least 92%, at most 28% | pass, 94.62% and 0.32% | `make check-shares` |
-| Idle and half-rate power | at most 15% and 58% of full load | pass, 10.9% and 57.2% (SRAM figures are estimates) | `make check-power` |
-| Clock insertion, skew, gated against free | 350 ps, 80 ps, reported | fail on route-2, 390.4 ps; skew 60.8 ps and spread 5.0 ps pass | `make check-clock-final` |
-| Trunk and upper clock levels on their rule, M6 and M7 | every net on `clock_trunk`, at least 90% of its wire on M6 and M7 | fail on route-2, four of 46 nets at 0% to 81% (95.6% of all their wire) | `make check-clock-wires` |
+| Scan shift through every chain | 17 chains flush, QN inversion allowed for | pass, 17 chains shifted | `make check-scan` |
+| Gated-flop and SLVT shares | at least 92%, at most 28% | pass, 94.62% and 1.07% | `make check-shares` |
+| Idle and half-rate power | at most 15% and 58% of full load | fail, 12.8% and 58.4%: the scripted tree's clock power does not halve with the data (SRAM figures are estimates) | `make check-power` |
+| Clock insertion, skew, gated against free | 350 ps, 80 ps, reported | pass, 339.7 ps and 55.0 ps, spread 5.9 ps | `make check-clock-final` |
+| Trunk and upper clock levels on their rule, M6 and M7 | every net on `clock_trunk`, at least 90% of its wire on M6 and M7 | fail, 9 of 44 nets at 41% to 74%, all rerouted by the ECO (89.6% of all their wire) | `make check-clock-wires` |
 | Utilization, pin order and sides | 54% start, plan's pin order | pass on the final database | `make check-floorplan-final` |
 
-The clock figures are from run route-2, the rest from run route-1: the own
-checks have not run on route-2's final database.
+All figures are from run eco-1 (`make signoff-own` at commit e818afc, beside
+the command's run).
 
 ## Using it
 
@@ -189,7 +193,7 @@ derates aside, and with the functional derates the block's own arcs are up to
 - `doc/plan.rst`: the plan, which is the specification of the function,
   pipeline, memories, clocks, power and floorplan.
 - `doc/interface.rst`: ports, registers, framing, output timing and resets.
-- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power, at present from run route-1's database; they are to be rewritten from the ECO's database.
+- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power. The power page is from run eco-1; the pin and port timing pages are still from run route-1's database.
 - `doc/design_review.rst`: the faults found in the plan and their fixes.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
