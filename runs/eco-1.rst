@@ -97,3 +97,32 @@ Still open
   database, with the clock nets extracted. Each round costs about 2 h 15 min
   of detailed route, since its first two iterations visit the whole die.
 - The clock layer range in the ECO's global route.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/map_detector.toml -j 8 --record`` at commit e818afc,
+21:48 to 22:42: SIGNOFF FAIL, 26 groups passed; slack open on its pending
+row (hold -8.7 ps at FF on the endpoint above, func and shift; setup +21.6 ps
+at SS; hold +25.8 ps at SS and +9.4 ps at TT); ir failed only because its
+pending row had nothing left under it (1.04%, 7.3 mV). Clocks: skew 47.7 ps,
+port-register skew 17.0 ps, clock slew 44.1 ps. Power at TT 161.3 mW, of
+which 74.3 mW in the SRAMs' Liberty (estimate). Parasitics, power and
+electrical, which failed on route-2, passed.
+
+``make signoff-own`` beside it: four-state, scan shift (17 chains), shares
+(94.62% gated, 1.07% SLVT), the clock check and the floorplan check passed.
+``check-power`` failed: idle 12.8% and half rate 58.4% of full load against
+15% and 58%, since the clock tree takes 18.4 mW at full load, 14.7 mW at half
+rate and 9.8 mW at idle (route-1: 11.4 mW at half rate). ``check-clock-wires``
+failed as above.
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-check`` on this database passed: LEF, the
+Liberty at SS and FF (144 arcs each, largest difference 0.01 ps against the
+block's own timing, tolerance 1 ps), netlist, SDC of both modes, SPEF and GDS
+(73,446 filler cells, the 8 SRAMs). ``doc/power.rst``, ``doc/pins.rst`` and
+``doc/port_timing.rst`` were regenerated from it (``make power-doc``,
+``pins-doc`` and ``port-timing`` with the run named eco-1).

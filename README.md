@@ -193,7 +193,7 @@ derates aside, and with the functional derates the block's own arcs are up to
 - `doc/plan.rst`: the plan, which is the specification of the function,
   pipeline, memories, clocks, power and floorplan.
 - `doc/interface.rst`: ports, registers, framing, output timing and resets.
-- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power. The power page is from run eco-1; the pin and port timing pages are still from run route-1's database.
+- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power. All three are from run eco-1's database.
 - `doc/design_review.rst`: the faults found in the plan and their fixes.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
