@@ -126,3 +126,6 @@ block's own timing, tolerance 1 ps), netlist, SDC of both modes, SPEF and GDS
 (73,446 filler cells, the 8 SRAMs). ``doc/power.rst``, ``doc/pins.rst`` and
 ``doc/port_timing.rst`` were regenerated from it (``make power-doc``,
 ``pins-doc`` and ``port-timing`` with the run named eco-1).
+
+The ir group alone (``signoff run --only ir``, its own output folder), with the
+row removed, passed in 20 minutes.
