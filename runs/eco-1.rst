@@ -82,9 +82,13 @@ at the gate ``g_group[2].u_lane_group/u_write_gate/u_icg``, and 339.7 at
 ``scripts/clock_wires.py`` on the ECO's DEF failed on 9 of 44 nets (89.6% of
 all their wire on M6 and M7): the rerouted root, first and second level nets
 took M5 for up to 65.9 um (``clk_root_506_net`` 64% on M6 and M7). The
-repair session sets ``set_routing_layers -clock M6-M7`` only after the
-incremental global route has started, which is the likely cause; it has not
-been tested. Every net kept its rule.
+global-route guides of these nets, read from ``5_4_eco_grt.odb``, lie on M6
+and M7 apart from the pin stacks (``clk_root_506_net``: 124.8 um on M6, 69.0
+um on M7, 2.8 um on each lower layer), so the global route kept the layer
+range and the detailed router left the guides. Its first pass left 122 Rect
+Only and 38 metal spacing markers on M6 and M7, where the 0.16 um wires lie,
+and clearing them is the likely cause; that is not yet shown. Every net kept its
+rule.
 
 .. image:: eco-1.png
 
