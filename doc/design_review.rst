@@ -269,6 +269,15 @@ parasitics). The fixes marked as open are not in the flow yet.
      - Turning dummy loads off for ``pclk`` (open).
      - Tree stage log
 
+Outcome on the routed designs (runs route-2 and eco-1): the sign-off drc
+passed with the 0.16 um rule (DR-14), but after the ECO nine rerouted upper
+nets lie partly on M5 (``make check-clock-wires``). The routed tree measured
+390.4 ps on route-2 and, with the trunk changed by the ECO, 339.7 ps (DR-15).
+The ECO stage exists (DR-16) and left one hold miss at FF, -8.7 ps on
+``wd_in[183]`` of group 3's bank 1, the pin that DR-21 found without margin.
+Slew and the enable nets passed the sign-off's electrical group (DR-17).
+DR-20, DR-24 and DR-25 stay open.
+
 The same review found the port registers within 18.3 ps of their mean at SS,
 15.9 ps at TT and 14.8 ps at FF, a clock transition at TT of at most 33.1 ps
 on the placement estimate, and 5.3 ps between the gated and free means at SS.
