@@ -165,8 +165,8 @@ The tools are those of the machine: the installed `signoff` command, which is
 the project's sign-off and which the project needs, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
 platform, Yosys with its built-in slang frontend, Verilator, Icarus Verilog
 and OpenROAD. `.ci/run` installs the Debian packages that CI needs and runs
-`make ci`. In a clean clone of commit c503b2f, with an empty HOME and
-CI=true, `.ci/run` passed in 52 minutes 53 seconds on 15 cores, against the
+`make ci`. In a clean clone of commit 3e1036c, with an empty HOME and
+CI=true, `.ci/run` passed in 50 minutes 42 seconds on 15 cores, against the
 requirements' aim of 20 minutes. Most of it is the placement run and the
 mutants.
 
