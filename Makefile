@@ -42,7 +42,8 @@ SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc flow/config.mk flow
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_resize.tcl
 REPORT_INPUTS = flow/report_place.tcl scripts/flow_paths.py scripts/flow_picture.py
-CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/icg_clone.tcl flow/cts_repair.tcl constraints/func.sdc
+CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/icg_clone.tcl flow/cts_repair.tcl flow/rename_bracketed.tcl \
+  constraints/func.sdc
 ROUTE_INPUTS = flow/route.mk flow/route_place.tcl
 FINAL_INPUTS = flow/final.mk flow/layer_rc.tcl
 
@@ -107,9 +108,12 @@ $(FLOW_REPORTS)/clock_report.txt: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report
 	grep -q "^CLOCK CHECK PASS" $@
 
 # Global route with repair and antennas, detailed route, fill cells
+# Routing runs on ROUTE_CORES threads, pinned so that a run repeats exactly.
+# Detailed route peaked at 36 GB at 8 threads (run route-2).
+ROUTE_CORES ?= 12
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) clean_route
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
 # Metal fill, final report with parasitics, netlist and GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha
@@ -286,9 +290,9 @@ check-clock-wires-selftest:
 # Sign-off
 # Builds every result from the committed files through the ECO stage to its
 # GDS, then runs
-# the command and every own check, and fails if any of them failed. The
-# command's figures land in build/signoff/map_detector, the own checks' in
-# build/checks.
+# the command and every own check side by side, and fails if any of them
+# failed (-k runs both to their end). The command's figures land in
+# build/signoff/map_detector, the own checks' in build/checks.
 SIGNOFF_JOBS ?= 6
 OWN_FINAL = check-fourstate check-scan check-shares check-power check-clock-final check-clock-wires \
   check-floorplan-final
@@ -296,10 +300,7 @@ OWN_FINAL = check-fourstate check-scan check-shares check-power check-clock-fina
 
 signoff:
 	$(MAKE) eco
-	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -j2 -k signoff-run signoff-own
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

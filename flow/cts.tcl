@@ -1,5 +1,9 @@
 # Clock tree setup
 
+# Give the scan port buffers names that a SPEF reader maps back
+source [file join [file dirname $::env(PRE_CTS_TCL)] rename_bracketed.tcl]
+rename_bracketed [ord::get_db_block]
+
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
@@ -8,12 +12,20 @@ set ::icg_cluster_sinks 32
 set ::icg_cluster_span 40
 source [file join [file dirname $::env(PRE_CTS_TCL)] icg_clone.tcl]
 
-# Give every gate copy the strongest SLVT clock gate
+# Give every gate copy the SLVT clock gate ICGx5
 # With ICGx2 and ICGx4 (LVT) a gate took 20 to 60 ps for 1 to 31 registers,
-# which was half of the skew. ICGx8DC takes under 30 ps for 30 registers.
+# which was half of the skew. ICGx8DC (SLVT) took under 30 ps for 30
+# registers, but every DC gate's clock pin loads 6.3 fF against 2.3 fF for
+# ICGx5, and the gate pins toggle in every cycle, gated or not: with about 750
+# copies they set most of the clock tree's idle power, which kept half-rate
+# power at 58.4% of full load in run eco-1. At SS from a 45 ps edge, ICGx5
+# takes 22.6 to 36.5 ps for 2 to 32 registers against 14.9 to 23.5 ps, and a
+# BUFx12f leaf with six ICGx5 reaches the gate output 4.7 ps sooner than a
+# BUFx16f leaf with six ICGx8DC, and within 1 ps with 32 registers on each
+# gate (cells without wires, run route-3, Clock gates).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {[string match "ICG*" [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
@@ -101,7 +113,7 @@ proc region_tree {items x0 y0 x1 y1 depth} {
     set leaves {}
     foreach group [icg_split $items 6 1000 [[ord::get_db_block] getDbUnitsPerMicron]] {
       lassign [clear_of_macros {*}[group_centre $group]] gx gy
-      lappend leaves [clock_buffer BUFx16f_ASAP7_75t_SL $gx $gy $group clk_leaf]
+      lappend leaves [clock_buffer BUFx12f_ASAP7_75t_SL $gx $gy $group clk_leaf]
     }
     return $leaves
   }
@@ -165,10 +177,12 @@ foreach iterm [$clock_net getITerms] {
 
 # Hang the free registers on level buffers, at most 16 within 25 um each
 # A level buffer stands in for a clock gate, so free and gated registers are
-# the same depth below the tree.
+# the same depth below the tree. With 16 registers, BUFx4f takes 27.1 ps at
+# SS against 29.5 for an ICGx5 gate and 23.8 for BUFx6f (cells without
+# wires, run route-3, Clock gates).
 foreach cluster [icg_split $registers 16 25 $dbu] {
   lassign [group_centre $cluster] x y
-  lappend sinks [clock_buffer BUFx6f_ASAP7_75t_SL $x $y $cluster clk_level]
+  lappend sinks [clock_buffer BUFx4f_ASAP7_75t_SL $x $y $cluster clk_level]
 }
 puts "cts: [llength $registers] free registers and [llength $::clock_macro_boxes] SRAM clock pins on [llength $sinks] level buffers"
 
@@ -187,27 +201,33 @@ foreach sink $sinks {
   lappend bounded [list $iterm $x $y]
 }
 
-# Build the H-tree: root and first two levels BUFx24, third BUFx16f
-set ::clock_level_masters {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Build the H-tree: root and first two levels BUFx12f, third BUFx16f
+# BUFx24 has the larger intrinsic delay: on route-2's extracted wires,
+# BUFx12f at the root and the first two levels reached the sinks 22 ps sooner
+# (run route-2, Clock insertion), and the ECO of run eco-1 confirmed it.
+set ::clock_level_masters {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set roots [region_tree $bounded [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}] 0]
 lassign [lindex $roots 0] root_pin root_x root_y
 
 # Run the trunk from the port north along the west edge, then east to the root
-# Four BUFx16f at equal steps were 20 ps faster than three BUFx24.
+# Two BUFx12f, at the port and halfway, reached the root 30 ps sooner than
+# four BUFx16f on route-2's extracted wires, where buffer delay outweighs the
+# 0.16 um M7 wire (run route-2, Clock insertion; the ECO of run eco-1 built
+# the same trunk and met insertion).
 set port_box [[$block findBTerm clk] getBBox]
 set trunk_x [expr {[$core xMin] + 1000}]
 set trunk_y [expr {max([$port_box yMin], [$core yMin] + 1000)}]
 set rise [expr {$root_y - $trunk_y}]
 set length [expr {$rise + abs($root_x - $trunk_x)}]
 set loads $roots
-for {set k 3} {$k >= 0} {incr k -1} {
-  set distance [expr {$length * $k / 4}]
+for {set k 1} {$k >= 0} {incr k -1} {
+  set distance [expr {$length * $k / 2}]
   if {$distance <= $rise} {
     set point [list $trunk_x [expr {$trunk_y + $distance}]]
   } else {
     set point [list [expr {$trunk_x + $distance - $rise}] $root_y]
   }
-  set loads [list [clock_buffer BUFx16f_ASAP7_75t_SL {*}$point $loads clk_trunk]]
+  set loads [list [clock_buffer BUFx12f_ASAP7_75t_SL {*}$point $loads clk_trunk]]
 }
 [lindex $loads 0 0] connect $clock_net
 global_connect

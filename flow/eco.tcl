@@ -23,28 +23,7 @@ proc report_eco {label} {
 }
 
 # Rename top-level cells and nets with a bracket inside their name
-# The scan stitch named its port buffers after the port, as scan_in[7]_buffer.
-# A SPEF names such a cell scan_in\[7\]_buffer, which no reader maps back to
-# the cell, so its nets got no parasitics in the flow or in sign-off (run
-# route-2, parasitics and power). The cells and nets take underscores instead.
-proc rename_bracketed {block} {
-  set renamed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first / $name] < 0 && [regexp {\[[0-9]+\].} $name]} {
-      $inst rename [regsub -all {\[([0-9]+)\]} $name {_\1}]
-      incr renamed
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[string first / $name] < 0 && [regexp {\[[0-9]+\].} $name]} {
-      $net rename [regsub -all {\[([0-9]+)\]} $name {_\1}]
-      incr renamed
-    }
-  }
-  puts "eco: $renamed cells and nets renamed"
-}
+source [file join [file dirname $::env(RUN_SCRIPT)] rename_bracketed.tcl]
 
 # Extract the routed wires
 # Extraction re-encodes every net's wire in the database it runs on and drops
@@ -67,6 +46,59 @@ foreach corner $::env(CORNERS) {
 report_eco "before repair"
 report_check_types -max_slew -max_capacitance -violators
 
+# Repair only a design that misses
+# The clock tree and its masters come from the tree step (flow/cts.tcl), so
+# this stage repairs what the extracted wires still miss: setup or hold under
+# the guard at any corner, slew or capacitance, or a scan output without its
+# buffer. A design that misses nothing keeps its routed database as it is,
+# since any change costs a detailed route over the whole die (2 h 12 min at 4
+# threads in run eco-1).
+set guard [expr {$::env(ECO_HOLD_GUARD_PS) * 1e-12}]
+set needed {}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0} {
+    lappend needed "$corner setup"
+  }
+  if {[sta::worst_slack_scene $scene min] < $guard} {
+    lappend needed "$corner hold"
+  }
+}
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  lappend needed "slew or capacitance"
+}
+proc unbuffered_scan_outputs {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1
+        && [string match {BUF*} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend ports [list $bterm $driver]
+  }
+  return $ports
+}
+if {[llength [unbuffered_scan_outputs $block]] > 0} {
+  lappend needed "scan output buffers"
+}
+if {[llength $needed] == 0} {
+  puts "eco: nothing to repair, the routed database is kept"
+  report_eco "after repair"
+  write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  exit
+}
+puts "eco: repairing [join $needed {, }]"
+
 # Note each cell's place and master, and each net's pins
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -87,99 +119,16 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Shorten the clock trunk and lighten the upper tree levels
-# Route-2's extracted tree reached 390.4 ps at SS against 350 ps. Its trunk
-# was four BUFx16f at 67 um steps, 115 ps from the port to the root, where
-# buffer delay outweighs the M7 wire (12.5 ohm/um). On the same extracted
-# wires, two BUFx12f at 135 um steps came 30 ps sooner to the root output,
-# and BUFx12f in place of BUFx24 at the root and the first two levels 22 ps
-# sooner, since BUFx24 has the larger intrinsic delay (run route-2, Clock
-# insertion). Every new master is narrower than the old one, so each cell
-# keeps its place.
+# Clock nets keep to M6 and M7, as at global route (flow/route_place.tcl)
 set_routing_layers -clock M6-M7
-proc trunk_chain {block} {
-  set chain {}
-  set net [[$block findBTerm clk] getNet]
-  while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match clk_trunk_* [[$iterm getInst] getName]]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    lappend chain $next
-    set net [[$next findITerm Y] getNet]
-  }
-  return $chain
-}
-set trunk_master [[ord::get_db] findMaster $::env(ECO_TRUNK_MASTER)]
-set chain [trunk_chain $block]
-puts "eco: clock trunk of [llength $chain] buffers"
-if {[llength $chain] == 4} {
-  lassign $chain t0 t1 t2 t3
-  set t0_net [[$t0 findITerm Y] getNet]
-  set t1_net [[$t1 findITerm Y] getNet]
-  set t2_net [[$t2 findITerm Y] getNet]
-  set t3_net [[$t3 findITerm Y] getNet]
-  set roots {}
-  foreach iterm [$t3_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend roots $iterm
-    }
-  }
-  [$t2 findITerm A] disconnect
-  [$t2 findITerm A] connect $t0_net
-  foreach iterm $roots {
-    $iterm disconnect
-    $iterm connect $t2_net
-  }
-  foreach inst [list $t1 $t3] {
-    puts "eco: removed clock trunk buffer [$inst getName]"
-    odb::dbInst_destroy $inst
-  }
-  foreach net [list $t1_net $t3_net] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    odb::dbNet_destroy $net
-  }
-  set chain [list $t0 $t2]
-}
-foreach inst $chain {
-  $inst swapMaster $trunk_master
-}
-set level_master [[ord::get_db] findMaster $::env(ECO_LEVEL_MASTER)]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_(root|node1|node2)_[0-9]+$} [$inst getName]]} {
-    $inst swapMaster $level_master
-    incr swapped
-  }
-}
-puts "eco: clock trunk [llength $chain] x $::env(ECO_TRUNK_MASTER), $swapped upper level buffers $::env(ECO_LEVEL_MASTER)"
 
 # Buffer each scan output that its chain's last flop drives directly
 # The chains are stitched after the flow buffers its ports, so that flop can
 # drive the port and functional logic at once.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach bterm [$block getBTerms] {
-  if {![string match {scan_out*} [$bterm getName]]} {
-    continue
-  }
+foreach item [unbuffered_scan_outputs $block] {
+  lassign $item bterm driver
   set net [$bterm getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "NULL" && [llength [$net getITerms]] == 1
-      && [string match {BUF*} [[$driver getMaster] getName]]} {
-    continue
-  }
   set index [regsub -all {[^0-9]} [$bterm getName] ""]
   set buffer [odb::dbInst_create $block $port_buffer eco_scan_out_buffer_$index]
   set port_net [odb::dbNet_create $block eco_scan_out_$index]

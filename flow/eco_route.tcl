@@ -11,19 +11,32 @@ set block [ord::get_db_block]
 
 # Route the changed nets in detail
 # Nets that keep their wires are read as routed and are not ripped up in the
-# first iterations, so only the changed nets are routed.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations"
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
-  error "eco: detailed route left $violations violations"
+# first iterations, so only the changed nets are routed. A database that the
+# repair session kept whole has no net to route, and goes to fill.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "eco: $violations routing violations"
+  if {$violations > 0} {
+    write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+    error "eco: detailed route left $violations violations"
+  }
+} else {
+  puts "eco: no net to route, detailed route skipped"
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
 # Fill and connect the supplies
+# A kept database still has its fillers, so they are taken out first.
+remove_fillers
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

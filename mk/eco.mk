@@ -8,9 +8,9 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/map_detector/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/map_detector/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/map_detector/$(ECO_VARIANT)
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef sdc)
-INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl
+INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/rename_bracketed.tcl
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -18,13 +18,13 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(ECO_THREADS) \
   FLOW_VARIANT=$(ECO_VARIANT) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
-# The clock tree's trunk and upper levels take these masters (flow/eco.tcl).
-ECO_TRUNK_MASTER = BUFx12f_ASAP7_75t_SL
-ECO_LEVEL_MASTER = BUFx12f_ASAP7_75t_SL
+# The stage repairs when a corner's hold slack is under this guard, or on
+# any other miss (flow/eco.tcl).
+ECO_HOLD_GUARD_PS = 2
 ECO_SESSION = $(ECO_ORFS) \
   ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc \
   ECO_NAMED_ODB=$(ECO_RESULTS)/5_4_eco_named.odb ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef \
-  ECO_TRUNK_MASTER=$(ECO_TRUNK_MASTER) ECO_LEVEL_MASTER=$(ECO_LEVEL_MASTER)
+  ECO_HOLD_GUARD_PS=$(ECO_HOLD_GUARD_PS)
 
 .PHONY: eco
 
