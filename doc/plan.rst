@@ -395,9 +395,14 @@ Synthesis gives one clock gate to each enable, and a group's gates reach up to
 240 registers spread over most of the core. Before the tree is built, each
 gate is therefore cloned by location into copies of at most 32 registers
 within 40 um, all with the same clock, enable and test enable. Every copy is
-an ICGx8DC SLVT cell, which takes under 30 ps with 30 registers. An ICGx4
-copy took about 60 ps and broke the 60 ps clock transition at TT (run
-route-1).
+an ICGx5 SLVT cell. An ICGx4 LVT copy took about 60 ps with 31 registers and
+broke the 60 ps clock transition at TT (run route-1). ICGx8DC SLVT took under
+30 ps, but the clock pin of every DC gate loads 6.3 fF against 2.3 fF for
+ICGx5, and the gate clock pins toggle in every cycle whether the gate is open
+or not, so with ICGx8DC the tree's idle power kept half-rate power over its
+limit (run eco-1). ICGx5 SLVT takes 22.6 to 36.5 ps for 2 to 32 registers at
+SS, and its lighter clock pin speeds up the leaf that drives it (run route-3,
+Clock gates).
 
 The core clock's tree is built by the flow's own script rather than by the
 tree builder, because the builder's leaves stood up to 110 um from their
@@ -408,16 +413,17 @@ SRAM clock pin the same number of cells from the port:
 ==============  ==========================  ====================================
 Level           Cells                       Drives
 ==============  ==========================  ====================================
-Trunk           4 BUFx16f                   north along the west edge from the
+Trunk           2 BUFx12f                   north along the west edge from the
                                             ``clk`` pin, then east to the centre
-H-tree root     BUFx24, two in parallel     the four quarters of the core
-Levels 1 and 2  BUFx24, two a node          the four quarters of their region
+H-tree root     BUFx12f, two in parallel    the four quarters of the core
+Levels 1 and 2  BUFx12f, two a node         the four quarters of their region
 Level 3         BUFx16f, two a node         the leaves of their region
-Leaf            BUFx16f                     at most 6 gate copies or level
+Leaf            BUFx12f                     at most 6 gate copies or level
                                             buffers, at their centre
-Gate or level   ICGx8DC, or BUFx6f          at most 32 registers (gate copy),
-                                            16 free registers within 25 um, or
-                                            one SRAM clock pin
+Gate or level   ICGx5, BUFx4f or BUFx6f     at most 32 registers (ICGx5 gate
+                                            copy), 16 free registers within 25
+                                            um (BUFx4f), or one SRAM clock pin
+                                            (BUFx6f)
 ==============  ==========================  ====================================
 
 Every clock buffer is SLVT. A level buffer stands in for a gate, so free and
@@ -473,11 +479,15 @@ intrinsic delay is the larger, took 25 to 35 ps a level. The ECO stage
 therefore rebuilds the top of the tree on the routed database: two BUFx12f
 trunk stages, at the port and half-way to the root, and BUFx12f at the root
 and the first two levels, about 52 ps sooner on route-2's extracted wires
-(run route-2, Routed clock tree). The rest of the tree is unchanged. The
-tree script still builds the four-stage trunk, so that the routed base
-database of route-2 is rebuilt as it was, and the next full run should move
-the change into it. On the ECO's routed database the tree measured 284.8 to
-339.7 ps with 55.0 ps of skew (run eco-1).
+(run route-2, Routed clock tree). On the ECO's routed database the tree
+measured 284.8 to 339.7 ps with 55.0 ps of skew (run eco-1).
+
+Revision after run eco-1: the tree script now builds that trunk and those
+levels itself, so the ECO no longer rebuilds any clock net, and it repairs
+only what the extracted wires still miss. The gate copies became ICGx5, the
+leaves BUFx12f and the free registers' level buffers BUFx4f, for the idle
+clock power that kept half-rate power at 58.4% (run eco-1; cell figures in run
+route-3, Clock gates). The SRAM level buffers stay BUFx6f.
 
 Sizes and margins
 -----------------
