@@ -394,15 +394,17 @@ Clock tree
 Synthesis gives one clock gate to each enable, and a group's gates reach up to
 240 registers spread over most of the core. Before the tree is built, each
 gate is therefore cloned by location into copies of at most 32 registers
-within 40 um, all with the same clock, enable and test enable. Every copy is
-an ICGx5 SLVT cell. An ICGx4 LVT copy took about 60 ps with 31 registers and
-broke the 60 ps clock transition at TT (run route-1). ICGx8DC SLVT took under
-30 ps, but the clock pin of every DC gate loads 6.3 fF against 2.3 fF for
-ICGx5, and the gate clock pins toggle in every cycle whether the gate is open
-or not, so with ICGx8DC the tree's idle power kept half-rate power over its
-limit (run eco-1). ICGx5 SLVT takes 22.6 to 36.5 ps for 2 to 32 registers at
-SS, and its lighter clock pin speeds up the leaf that drives it (run route-3,
-Clock gates).
+within 40 um, all with the same clock, enable and test enable. A copy of at
+most 20 registers is an ICGx5 SLVT cell, and a fuller one an ICGx8DC SLVT
+cell, which takes under 30 ps with 30 registers. An ICGx4 LVT copy broke the
+60 ps clock transition at TT with 31 registers (64.7 ps, run route-1). The
+clock pin of a DC gate loads 6.3 fF against 2.3 fF for ICGx5, and the gate
+clock pins toggle in every cycle whether the gate is open or not, so with
+ICGx8DC on every copy the tree's idle power kept half-rate power over its
+limit (run eco-1). ICGx5 takes 31.3 ps for 20 registers at SS against 23.5
+ps for ICGx8DC with 32, and its lighter pin speeds up the leaf, but with 32
+registers and their wire it came 4 to 12 ps later than ICGx8DC, with up to 62
+ps of transition at TT (run route-3, Clock gates).
 
 The core clock's tree is built by the flow's own script rather than by the
 tree builder, because the builder's leaves stood up to 110 um from their
@@ -418,9 +420,10 @@ Trunk           2 BUFx12f                   north along the west edge from the
 H-tree root     BUFx12f, two in parallel    the four quarters of the core
 Levels 1 and 2  BUFx12f, two a node         the four quarters of their region
 Level 3         BUFx16f, two a node         the leaves of their region
-Leaf            BUFx12f                     at most 6 gate copies or level
-                                            buffers, at their centre
-Gate or level   ICGx5, BUFx4f or BUFx6f     at most 32 registers (ICGx5 gate
+Leaf            BUFx16f with an ICGx8DC     at most 6 gate copies or level
+                copy, else BUFx12f          buffers, at their centre
+Gate or level   ICGx5, ICGx8DC, BUFx4f or   at most 20 registers (ICGx5 gate
+                BUFx6f                      copy), 21 to 32 registers (ICGx8DC
                                             copy), 16 free registers within 25
                                             um (BUFx4f), or one SRAM clock pin
                                             (BUFx6f)
@@ -475,8 +478,8 @@ Revision after run route-2: the routed tree measured 329.6 to 390.4 ps with
 single-width resistance (12.5 ohm/um on M7), so the rule buys no resistance
 in the sign-off's parasitics, and buffer delay sets the trunk's delay: four
 BUFx16f stages took 115 ps from the port to the root, and BUFx24, whose
-intrinsic delay is the larger, took 25 to 35 ps a level. The ECO stage
-therefore rebuilds the top of the tree on the routed database: two BUFx12f
+intrinsic delay is the larger, took 25 to 35 ps a level. The ECO stage of
+run eco-1 therefore rebuilt the top of the tree on the routed database: two BUFx12f
 trunk stages, at the port and half-way to the root, and BUFx12f at the root
 and the first two levels, about 52 ps sooner on route-2's extracted wires
 (run route-2, Routed clock tree). On the ECO's routed database the tree
@@ -484,10 +487,11 @@ measured 284.8 to 339.7 ps with 55.0 ps of skew (run eco-1).
 
 Revision after run eco-1: the tree script now builds that trunk and those
 levels itself, so the ECO no longer rebuilds any clock net, and it repairs
-only what the extracted wires still miss. The gate copies became ICGx5, the
-leaves BUFx12f and the free registers' level buffers BUFx4f, for the idle
-clock power that kept half-rate power at 58.4% (run eco-1; cell figures in run
-route-3, Clock gates). The SRAM level buffers stay BUFx6f.
+only what the extracted wires still miss. Copies of at most 20 registers
+became ICGx5, the leaves without an ICGx8DC copy BUFx12f, and the free
+registers' level buffers BUFx4f, for the idle clock power that kept half-rate
+power at 58.4% (run eco-1; cell figures in run route-3, Clock gates). The
+SRAM level buffers stay BUFx6f.
 
 Sizes and margins
 -----------------

@@ -12,25 +12,38 @@ set ::icg_cluster_sinks 32
 set ::icg_cluster_span 40
 source [file join [file dirname $::env(PRE_CTS_TCL)] icg_clone.tcl]
 
-# Give every gate copy the SLVT clock gate ICGx5
-# With ICGx2 and ICGx4 (LVT) a gate took 20 to 60 ps for 1 to 31 registers,
-# which was half of the skew. ICGx8DC (SLVT) took under 30 ps for 30
-# registers, but every DC gate's clock pin loads 6.3 fF against 2.3 fF for
-# ICGx5, and the gate pins toggle in every cycle, gated or not: with about 750
-# copies they set most of the clock tree's idle power, which kept half-rate
-# power at 58.4% of full load in run eco-1. At SS from a 45 ps edge, ICGx5
-# takes 22.6 to 36.5 ps for 2 to 32 registers against 14.9 to 23.5 ps, and a
-# BUFx12f leaf with six ICGx5 reaches the gate output 4.7 ps sooner than a
-# BUFx16f leaf with six ICGx8DC, and within 1 ps with 32 registers on each
-# gate (cells without wires, run route-3, Clock gates).
+# Size the gate copies by their register count
+# With ICGx2 and ICGx4 (LVT) a copy took 20 to 60 ps for 1 to 31 registers,
+# and ICGx4 broke the 60 ps clock transition at TT (run route-1). ICGx8DC
+# (SLVT) takes under 30 ps for 30 registers, but the clock pin of a DC gate
+# loads 6.3 fF against 2.3 fF for ICGx5, and the gate clock pins toggle in
+# every cycle, open or not, which kept half-rate power at 58.4% of full load
+# in run eco-1. A copy of at most 20 registers therefore takes ICGx5 (SLVT).
+# It takes 31.3 ps for 20 registers at SS against 23.5 ps for ICGx8DC with
+# 32, and its lighter pin takes up to 9 ps off the leaf (cells without
+# wires). Fuller copies keep ICGx8DC, since ICGx5 with 32 registers and their
+# wire came 4 to 12 ps later, with up to 62 ps of transition at TT (run
+# route-3, Clock gates).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set small_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_counts {0 0}
 foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set registers [expr {$gate_net eq "NULL" ? 0 : [llength [$gate_net getITerms]] - 1}]
+  if {$registers <= 20} {
+    $inst swapMaster $small_gate
+    lset gate_counts 0 [expr {[lindex $gate_counts 0] + 1}]
+  } else {
+    $inst swapMaster $large_gate
+    lset gate_counts 1 [expr {[lindex $gate_counts 1] + 1}]
   }
 }
+puts "cts: [lindex $gate_counts 0] ICGx5 and [lindex $gate_counts 1] ICGx8DC gate copies"
 
 # The core clock gets a tree of its own here, and the builder is left with
 # pclk. The builder's leaves stood up to 110 um from their gates, and its
@@ -104,6 +117,19 @@ proc halve {items} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
+# Pick a leaf's master by its load
+# A leaf with an ICGx8DC copy keeps BUFx16f. A leaf of ICGx5 copies and level
+# buffers carries a third of that pin load or less, and BUFx12f reaches its
+# sinks sooner there, with a quarter less power.
+proc leaf_master {group} {
+  foreach item $group {
+    if {[[[[lindex $item 0] getInst] getMaster] getName] eq "ICGx8DC_ASAP7_75t_SL"} {
+      return BUFx16f_ASAP7_75t_SL
+    }
+  }
+  return BUFx12f_ASAP7_75t_SL
+}
+
 # Build the H-tree below one region and return the input pins of its drivers
 # Each node sits at its region's centre and drives the four quarters through
 # two buffers, one for each half, which took 15 ps off the upper levels.
@@ -113,7 +139,7 @@ proc region_tree {items x0 y0 x1 y1 depth} {
     set leaves {}
     foreach group [icg_split $items 6 1000 [[ord::get_db_block] getDbUnitsPerMicron]] {
       lassign [clear_of_macros {*}[group_centre $group]] gx gy
-      lappend leaves [clock_buffer BUFx12f_ASAP7_75t_SL $gx $gy $group clk_leaf]
+      lappend leaves [clock_buffer [leaf_master $group] $gx $gy $group clk_leaf]
     }
     return $leaves
   }
@@ -204,7 +230,7 @@ foreach sink $sinks {
 # Build the H-tree: root and first two levels BUFx12f, third BUFx16f
 # BUFx24 has the larger intrinsic delay: on route-2's extracted wires,
 # BUFx12f at the root and the first two levels reached the sinks 22 ps sooner
-# (run route-2, Clock insertion), and the ECO of run eco-1 confirmed it.
+# (run route-2, Routed clock tree), and the ECO of run eco-1 confirmed it.
 set ::clock_level_masters {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set roots [region_tree $bounded [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}] 0]
 lassign [lindex $roots 0] root_pin root_x root_y
@@ -212,8 +238,8 @@ lassign [lindex $roots 0] root_pin root_x root_y
 # Run the trunk from the port north along the west edge, then east to the root
 # Two BUFx12f, at the port and halfway, reached the root 30 ps sooner than
 # four BUFx16f on route-2's extracted wires, where buffer delay outweighs the
-# 0.16 um M7 wire (run route-2, Clock insertion; the ECO of run eco-1 built
-# the same trunk and met insertion).
+# 0.16 um M7 wire (run route-2, Routed clock tree; the ECO of run eco-1
+# built the same trunk and met insertion).
 set port_box [[$block findBTerm clk] getBBox]
 set trunk_x [expr {[$core xMin] + 1000}]
 set trunk_y [expr {max([$port_box yMin], [$core yMin] + 1000)}]
