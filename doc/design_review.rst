@@ -210,7 +210,7 @@ parasitics). The fixes marked as open are not in the flow yet.
      - The clock-gating checks are the critical paths. They started at
        -886.5 ps on a write gate with 39 copies and ended at 3.1 ps on the
        lane input gates after repair. ICGx8DC needs 50 to 140 ps of enable
-       setup at SS.
+       setup at SS, and ICGx5 (from run route-3) 40 to 80 ps.
      - Timing repair meets them (3.1 ps). A balanced buffer tree for
        ``cr_valid`` from its pin is open.
      - Sign-off setup at SS on the gate enables
@@ -281,6 +281,64 @@ DR-20, DR-24 and DR-25 stay open.
 The same review found the port registers within 18.3 ps of their mean at SS,
 15.9 ps at TT and 14.8 ps at FF, a clock transition at TT of at most 33.1 ps
 on the placement estimate, and 5.3 ps between the gated and free means at SS.
+
+Clock cell review
+-----------------
+
+Before run route-3, the change of clock cells for idle power (ICGx5 gate
+copies, BUFx12f leaves and BUFx4f level buffers in place of ICGx8DC, BUFx16f
+and BUFx6f) was reviewed against the requirements, with one full path of the
+tree modelled in OpenSTA on route-2's extracted wire figures. The model
+matched eco-1's latest sink within 8 ps a stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - high
+     - ICGx5 drives 32 registers and their wire 1.6 times slower than
+       ICGx8DC. Behind a full copy the registers came 4 to 12 ps later,
+       which puts eco-1's latest sink at 346.8 to 350.2 ps against 350 ps,
+       and a full copy spread over a 40 um cluster reached 51 to 62 ps of
+       clock transition at TT against 60 ps.
+     - Only copies of at most 20 registers take ICGx5. Fuller copies keep
+       ICGx8DC, and a leaf that drives one keeps BUFx16f.
+     - ``make check-clock-final``, sign-off clocks (slew at TT)
+   * - DR-27
+     - medium
+     - With every copy on ICGx5 the half-rate ratio was estimated at 57.4%,
+       0.6 points under the limit. Keeping ICGx8DC on full copies gives up
+       part of that saving.
+     - None before the run. The ratio is measured on the routed design.
+     - ``make check-power``
+   * - DR-28
+     - low
+     - Free registers behind BUFx4f arrive 10 to 15 ps before gated ones
+       behind ICGx5 (5.9 ps in eco-1), so the port registers spread up to
+       38.6 ps about their mean against 44.45 ps.
+     - None. The margin stands.
+     - Sign-off clocks (port-register skew), ``make check-clock-final``
+   * - DR-29
+     - low
+     - Paths between branches lose up to 8.8 ps of hold at FF, and the scan
+       links need up to 9 ps more hold delay in shift.
+     - Hold repair at the tree stage and at global route, and the ECO's
+       repair on the extracted wires.
+     - Sign-off hold at FF in both modes, hold buffer count
+   * - DR-30
+     - low
+     - With ``scan_en`` held at 1, OpenSTA disables the clock arc of every
+       gate copy, ICGx5 and ICGx8DC alike, so the registers behind the
+       copies get no rising clock in a shift-mode timing run of the flow.
+     - The command's documentation says that it times such registers; the
+       flow's own shift timing is not relied on.
+     - Sign-off slack in shift
 
 Checked without a fault
 -----------------------

@@ -55,3 +55,19 @@ by construction, it checks ``scan_out`` only for unknown bits, it accepts
 either the held value or 0 in the 3 cycles around the fall of ``rst_n``, it
 checks the STATUS flags against windows of allowed values, each run uses one
 fixed seed, and the idle run never carries a segment first.
+
+Rerun with signoff 1.6d
+-----------------------
+
+The same copy of the configuration without the clock-gate testbench, with
+``--only lock,design,bench,mutants -j 4`` at ``patience`` 4, was run again on
+2026-12-24 with the installed signoff 1.6d, on the same RTL. The result is
+unchanged::
+
+    FAIL  mutants      1 of 2 items passed, 514 s
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+The same seven survivors remain, and each proof job is still started as
+``prlimit --cpu=20 --core=0 yosys-abc -c '... dprove -r -m -j -F 2 -V 0 -A 8
+-E 500'`` and leaves an empty log. The release bar on control mutants
+therefore stays unmet as a limit of the command.
