@@ -154,6 +154,18 @@ is judged from the clock tree on. Overflow is that of the global route
      - 56.3%
      - eco-1.rst
 
+   * - route-3
+     - f309ce6
+     - make signoff from an empty build: tree cells in the tree step, ECO hold repair, routed, GDS and sign-off
+     - 28.0 (worst slack, sign-off)
+     - 0
+     - +2.0 FF (sign-off)
+     - 0
+     - 0 (router); 4 M6 spacing markers (sign-off routing), drc pass
+     - 123,226 placed (sign-off)
+     - 56.1%
+     - route-3.rst
+
 ``signoff.csv`` holds the sign-off figures of run route-1. The command wrote
 it (``signoff run --record``), and its record check compares later runs with
 it.
