@@ -340,6 +340,12 @@ matched eco-1's latest sink within 8 ps a stage.
        flow's own shift timing is not relied on.
      - Sign-off slack in shift
 
+Outcome on run route-3: the routed tree reached 331.8 ps with the clock
+transition at TT at most 45.8 ps (DR-26), half-rate power was 57.8% of full
+load (DR-27), the port registers lay within 38.1 ps of their mean by the own
+check and 16.4 ps by the sign-off (DR-28), and hold passed at every corner
+in both modes, +2.0 ps at FF (DR-29 and DR-30).
+
 Checked without a fault
 -----------------------
 
