@@ -8,9 +8,9 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/map_detector/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/map_detector/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/map_detector/$(ECO_VARIANT)
-ECO_THREADS ?= 8
+ECO_THREADS ?= 12
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef sdc)
-INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/rename_bracketed.tcl
+INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/rename_bracketed.tcl flow/wide_wire_rects.awk
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -40,7 +40,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(ECO_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco run
 	$(ECO_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
 	mkdir -p $(ECO_REPORTS)
-	grep -hE "^eco (before repair|after repair|after route)?:" $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_5_eco_route.log \
+	grep -hE "^eco( before repair| after repair| after route)?:" $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_5_eco_route.log \
 	  | tee $(ECO_REPORTS)/eco_summary.txt
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
