@@ -166,6 +166,18 @@ is judged from the clock tree on. Overflow is that of the global route
      - 56.1%
      - route-3.rst
 
+   * - release-1.0
+     - f309ce6
+     - ECO and sign-off redone at ab807df on route-3's base route (wide clock wires shown to the ECO's detailed route), then make signoff and signoff run --release at c46c178
+     - 27.3 (worst slack, sign-off)
+     - 0
+     - +2.0 FF (sign-off)
+     - 0
+     - 0 (router); routing pass but for the stale pending row at ab807df, drc pass
+     - 123,226 placed (sign-off)
+     - 56.1%
+     - release-1.0.rst
+
 ``signoff.csv`` holds the sign-off figures of run route-1. The command wrote
 it (``signoff run --record``), and its record check compares later runs with
 it.

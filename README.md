@@ -8,20 +8,25 @@ two 6-bit info-bit LLRs per useful symbol to the FEC, 28 useful symbols per
 cycle at 1.125 GHz. It is one flat level on ASAP7, with its settings written
 over APB on an asynchronous 250 MHz clock.
 
-![Routed layout](runs/route-3.png)
+![Routed layout](runs/release-1.0.png)
 
-The design is **not signed off**. One `make signoff` from an empty `build/`
-(run route-3) ended SIGNOFF FAIL with 28 groups passed and one failed:
-routing, with 4 M6 spacing markers at two places between a data net that the
-ECO rerouted (`g_group[1].u_lane_group/write_data[96]`) and two upper clock
-nets on their 0.16 um rule. The detailed router had ended with 0 violations
-there. Setup, hold, clocks, electrical, ir, power, drc and lvs passed. Every
-own check passed but one: one of the 44 upper clock nets has 87% of its wire
-on M6 and M7 against 90%. Both items are rows in `signoff/pending`.
+The design is **not signed off** yet. Release 1.0 is commit c46c178, on the
+database that `make signoff` at commit ab807df built (run release-1.0): its
+ECO and sign-off were redone on the base route of run route-3, whose stage
+inputs are unchanged in content. That sign-off passed every routing rule,
+setup, hold, clocks, electrical, ir, power, drc and lvs, and failed only on
+a pending row with nothing left under it, which c46c178 removes. The ECO now
+shows its detailed route the full width of the 0.16 um clock wires, which
+removed route-3's 4 M6 spacing markers. `make signoff` and `signoff run
+--release` at c46c178 were started on that database and had not ended when
+this page was written (runs/release-1.0.rst). No `make signoff` has run from
+an empty `build/` at c46c178.
 
-Release 1.0 has not been made. Its `signoff run --release` has not run, and
-its bar on control mutants cannot be met by this command (see Sign-off). The
-three acceptances of the hand-off stay open until their owners give them.
+Every own check passed but one: one of the 44 upper clock nets has 87% of
+its wire on M6 and M7 against 90% (row `clock_wires` in `signoff/pending`).
+The release bar on control mutants cannot be met by this command (see
+Sign-off), so the release run fails on it. The three acceptances of the
+hand-off stay open until their owners give them.
 
 The RTL is frozen at commit f309ce6, the last change to `rtl/`. The core
 outline of 265.68 um square in a 270 um die (72,900 um2) comes from its
@@ -30,14 +35,14 @@ made in the flow or by ECO.
 
 ## Targets and measured results
 
-Every figure is from run route-3: one `make signoff` at commit d1dfe5a from
-an empty `build/` (runs/route-3.rst).
+Every figure is from run release-1.0: `make signoff` at commit ab807df on the
+base route of run route-3 (runs/release-1.0.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Useful symbols per cycle | at least 28 | 28 | sign-off, bench `workload` |
 | Segment latency | at most 512 cycles | 510 | sign-off, bench `workload` |
-| Setup, SS, both modes | no violation | met, +28.0 ps at SS in func (shift +2.56 ns) | sign-off slack |
+| Setup, SS, both modes | no violation | met, +27.3 ps at SS in func (shift +2.56 ns) | sign-off slack |
 | Hold, SS, TT and FF, both modes | no violation | met, +2.0 ps at FF, +16.9 ps at TT and +30.7 ps at SS, in func and shift | sign-off slack |
 | Die area | 72,900 um2 (270 um square) | 72,900 um2 | sign-off goals |
 | Starting utilization | 54% | 53.9% at the floorplan | `make check-floorplan-final` |
@@ -72,22 +77,25 @@ half.
 ## Sign-off
 
 `signoff run signoff/map_detector.toml -j 6`, from `make signoff` at commit
-d1dfe5a on the ECO stage's database and GDS (run route-3), in both modes at
-SS, TT and FF with flat timing, ended SIGNOFF FAIL: 28 groups passed and
-routing failed. Antenna is not applicable, since the kit has no antenna
-rules.
+ab807df on the ECO stage's database and GDS (run release-1.0), in both modes
+at SS, TT and FF with flat timing, ended SIGNOFF FAIL: 28 groups passed, and
+routing failed only on its stale pending row (`nothing fails under the
+pending row ...: remove the row`), which commit c46c178 removes. Antenna is
+not applicable, since the kit has no antenna rules.
 
 | Group | Item | Figure |
 |---|---|---|
-| routing | M6 spacing | 4 markers: `write_data[96]` of group 1 against `clk_node2_297_net` at (163.55, 114.35 um) and `clk_node2_298_net` at (171.75, 114.42 um) (open, pending) |
-| slack | setup at SS; hold at FF, TT and SS | +28.0 ps; +2.0, +16.9 and +30.7 ps |
+| routing | every rule | pass (route-3 had 4 M6 spacing markers) |
+| slack | setup at SS; hold at FF, TT and SS | +27.3 ps; +2.0, +16.9 and +30.7 ps |
 | clocks | skew, port-register skew, clock slew at TT | 49.2 ps, 16.4 ps, 45.8 ps |
 | ir | static drop | 1.16%, 8.1 mV |
 | drc, lvs | the kit's decks | pass, 0 violations |
 | power | workload at TT | 159.2 mW, of which 74.3 mW in the SRAMs' Liberty (estimate) |
+| record | figures against `runs/signoff.csv` | pass, within 2% |
 
-`runs/signoff.csv` still holds the figures of run eco-1, since this run was
-made without `--record`.
+`runs/signoff.csv` still holds the figures of run eco-1: the command does
+not record in a release run, and no run of its own was made with
+`--record`.
 
 The release bar on control mutants stays unmet, and it is not in
 `signoff/pending`, because a row there fails every ordinary run in which the
@@ -112,7 +120,7 @@ caught, under the bar of 70%.
 The command does not measure the figures below, so the project's own scripts
 do. Each reports as it runs, and each has a selftest target that shows it
 failing on a bad input. `make signoff` ran them beside the command (run
-route-3).
+release-1.0).
 
 | Check | Target | Result | Target command |
 |---|---|---|---|
@@ -129,7 +137,7 @@ route-3).
 `make views` writes the views into `build/views/` from the final database
 (the ECO stage's `6_final.odb` with its SPEF and GDS), and none is committed.
 `make views-check` reads each one back against the database. On run
-route-3's database every check passed, with the Liberty arcs of 144 sample
+release-1.0's database every check passed, with the Liberty arcs of 144 sample
 arcs at SS and FF within 0.01 ps of the block's own timing.
 
 | View | File |
@@ -143,7 +151,7 @@ arcs at SS and FF within 0.01 ps of the block's own timing.
 
 The pin table, the port timing and the power report are generated pages in
 `doc/` (`doc/pins.rst`, `doc/port_timing.rst` and `doc/power.rst`), all three
-from run route-3's database, and `doc/integration.rst` holds the notes for
+from run release-1.0's database, and `doc/integration.rst` holds the notes for
 chip integration and the two neighbours.
 
 ## Using it
@@ -169,7 +177,8 @@ A full `make signoff` from an empty `build/` took 6 h 15 min in run route-3
 on 15 cores: 3 h 0 min to the routed base database (detailed route 1 h 27
 min on 12 threads, 40.6 GB at its peak), 2 h 2 min for the ECO stage, whose
 detailed route on 8 threads visits the whole die in its first two passes, and
-1 h 13 min for the command beside the own checks.
+1 h 13 min for the command beside the own checks. In run release-1.0 the
+ECO's detailed route took 53 min on 12 threads (39.6 GB at its peak).
 
 The tools are those of the machine: the installed `signoff` command, which is
 the project's sign-off and which the project needs, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
@@ -203,7 +212,7 @@ derates aside, and with the functional derates the block's own arcs are up to
 - `doc/plan.rst`: the plan, which is the specification of the function,
   pipeline, memories, clocks, power and floorplan.
 - `doc/interface.rst`: ports, registers, framing, output timing and resets.
-- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power. All three are from run route-3's database.
+- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power. All three are from run release-1.0's database.
 - `doc/design_review.rst`: the faults found in the plan and their fixes.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
