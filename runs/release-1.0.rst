@@ -132,12 +132,21 @@ moved by at most 0.7 ps from route-3 (lane inputs +27.3 ps setup at SS).
 Runs 2 and 3: make signoff and the release run at c46c178
 ---------------------------------------------------------
 
-Both were started at 14:32 and 14:36 and had not ended when this record was
-written. Their verdicts are added below when they end. The release bar on
-control mutants cannot be met by this command: the design's own bench alone
-catches 65% (13 of 20) against 70%, and the proof that should set the seven
-survivors aside is cut off after 20 s of CPU (runs/mutants-release.rst), so
-the release run is expected to fail on it.
+Run 2, ``make signoff`` at c46c178, started at 14:31. Its command run
+(``-j 6``, beside run 3 and the own checks) ended at 15:42::
+
+    PASS  routing      6 of 6 items passed, 3286 s
+    PASS  mutants      2 of 2 items passed, 4153 s
+    PASS  drc          3 of 3 items passed, 4254 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS map_detector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of run 1 (setup +27.3 ps at SS, hold +2.0 ps at FF,
+skew 49.2 ps, IR drop 1.16%, 159.2 mW). ``make signoff`` itself exited with
+status 2, because the own check ``check-clock-wires`` failed as in run 1;
+every other own check passed.
+
+Run 3, the release run, had not ended when this was written.
 
 .. image:: release-1.0.png
 

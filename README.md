@@ -10,17 +10,14 @@ over APB on an asynchronous 250 MHz clock.
 
 ![Routed layout](runs/release-1.0.png)
 
-The design is **not signed off** yet. Release 1.0 is commit c46c178, on the
-database that `make signoff` at commit ab807df built (run release-1.0): its
-ECO and sign-off were redone on the base route of run route-3, whose stage
-inputs are unchanged in content. That sign-off passed every routing rule,
-setup, hold, clocks, electrical, ir, power, drc and lvs, and failed only on
-a pending row with nothing left under it, which c46c178 removes. The ECO now
-shows its detailed route the full width of the 0.16 um clock wires, which
-removed route-3's 4 M6 spacing markers. `make signoff` and `signoff run
---release` at c46c178 were started on that database and had not ended when
-this page was written (runs/release-1.0.rst). No `make signoff` has run from
-an empty `build/` at c46c178.
+`make signoff` at release 1.0, commit c46c178, ended **SIGNOFF PASS** (29
+groups passed; run release-1.0). It ran on the database that `make signoff`
+at commit ab807df built: that run redid the ECO and sign-off on the base
+route of run route-3, whose stage inputs are unchanged in content, and failed
+only on a pending row with nothing left under it, which c46c178 removes. The
+ECO now shows its detailed route the full width of the 0.16 um clock wires,
+which removed route-3's 4 M6 spacing markers. No `make signoff` has run from
+an empty `build/` at c46c178 (runs/release-1.0.rst).
 
 Every own check passed but one: one of the 44 upper clock nets has 87% of
 its wire on M6 and M7 against 90% (row `clock_wires` in `signoff/pending`).
@@ -80,8 +77,9 @@ half.
 ab807df on the ECO stage's database and GDS (run release-1.0), in both modes
 at SS, TT and FF with flat timing, ended SIGNOFF FAIL: 28 groups passed, and
 routing failed only on its stale pending row (`nothing fails under the
-pending row ...: remove the row`), which commit c46c178 removes. Antenna is
-not applicable, since the kit has no antenna rules.
+pending row ...: remove the row`), which commit c46c178 removes. `make
+signoff` at c46c178 then ended SIGNOFF PASS with the same figures (29 groups
+passed). Antenna is not applicable, since the kit has no antenna rules.
 
 | Group | Item | Figure |
 |---|---|---|
