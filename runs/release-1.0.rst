@@ -146,7 +146,24 @@ skew 49.2 ps, IR drop 1.16%, 159.2 mW). ``make signoff`` itself exited with
 status 2, because the own check ``check-clock-wires`` failed as in run 1;
 every other own check passed.
 
-Run 3, the release run, had not ended when this was written.
+Run 3, ``signoff run signoff/map_detector.toml --release -j 4 --out
+build/signoff-release`` at c46c178, started at 14:36 beside run 2 and ended
+at 16:20::
+
+    PASS  routing      6 of 6 items passed, 4181 s
+    PASS  drc          3 of 3 items passed, 6192 s
+    FAIL  mutants      1 of 2 items passed, 6227 s
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL map_detector (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release verdict is SIGNOFF FAIL, on the release bar on control mutants
+alone: the design's own bench catches 13 of 20, and the seven survivors,
+which no port can see (runs/mutants-release.rst), are not set aside because
+the command's proof is cut off after 20 s of CPU (tool). Every other group
+passed under the release bars. A first start of this run at 14:32 with
+``--record`` ended at once with ``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``.
 
 .. image:: release-1.0.png
 
@@ -158,7 +175,8 @@ Still open
 ----------
 
 - ``clk_node2_196_net`` at 87% on M6 and M7 (``make check-clock-wires``).
-- The release bar on control mutants (tool: the proof's CPU limit).
+- The release bar on control mutants (tool: the proof's CPU limit): the
+  release run ends SIGNOFF FAIL on it.
 - The ECO script faults that a test on a small design showed: a setup miss
   starts a repair that only repairs hold, the ECO's design repair lacks the
   global route's ``-max_wire_length 100`` and slew margin, the rename

@@ -21,8 +21,10 @@ an empty `build/` at c46c178 (runs/release-1.0.rst).
 
 Every own check passed but one: one of the 44 upper clock nets has 87% of
 its wire on M6 and M7 against 90% (row `clock_wires` in `signoff/pending`).
-The release bar on control mutants cannot be met by this command (see
-Sign-off), so the release run fails on it. The three acceptances of the
+`signoff run --release` at c46c178 ended SIGNOFF FAIL on one group,
+mutants: the release bar on control mutants (13 of 20 by the own bench,
+against 70%) cannot be met by this command (see Sign-off); every other group
+passed. The three acceptances of the
 hand-off stay open until their owners give them.
 
 The RTL is frozen at commit f309ce6, the last change to `rtl/`. The core
