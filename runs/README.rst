@@ -168,7 +168,7 @@ is judged from the clock tree on. Overflow is that of the global route
 
    * - release-1.0
      - f309ce6
-     - ECO and sign-off redone at ab807df on route-3's base route (wide clock wires shown to the ECO's detailed route), then make signoff and signoff run --release at c46c178
+     - release commit 2564099: make signoff in a fresh clone from an empty build (wide clock wires shown to the ECO's detailed route), then signoff run --release; before it, ECO and sign-off redone at ab807df and c46c178 on route-3's base route
      - 27.3 (worst slack, sign-off)
      - 0
      - +2.0 FF (sign-off)
@@ -178,6 +178,7 @@ is judged from the clock tree on. Overflow is that of the global route
      - 56.1%
      - release-1.0.rst
 
-``signoff.csv`` holds the sign-off figures of run route-1. The command wrote
+``signoff.csv`` holds the sign-off figures of run eco-1. The command wrote
 it (``signoff run --record``), and its record check compares later runs with
-it.
+it. A release run cannot record, and no run of its own with ``--record`` was
+made after eco-1.

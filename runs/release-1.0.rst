@@ -1,7 +1,108 @@
 release-1.0: ECO with the wide clock wires shown to the router, sign-off and release
-===================================================================================
+====================================================================================
 
-Three runs on one database, on 2026-12-24, on 15 cores:
+The release is commit 2564099. Its two release runs, on 2026-12-24 on 15
+cores, are runs 4 and 5 below: ``make signoff`` in a fresh clone of that
+commit with an empty ``build/``, then ``signoff run
+signoff/map_detector.toml --release`` on the database that it built. Runs 1
+to 3, earlier the same day, found and fixed route-3's M6 markers on route-3's
+base route and are kept as the path to the release.
+
+Release runs at 2564099
+-----------------------
+
+Run 4: ``git clone`` of the repository at 2564099 into a new folder,
+``build/`` linked to an empty folder, and ``make signoff`` from 17:26.
+
+==============================  ===========  ===============================
+Stage                           Ended        Time
+==============================  ===========  ===============================
+Synthesis and scan flops        17:38        11 min
+Floorplan                       17:43        5 min
+Placement                       18:14        31 min
+Clock tree and its repair       18:33        19 min
+Global route and repair         19:22        50 min, no overflow
+Detailed route, 12 threads      21:10        1 h 47 min step, 0 violations,
+                                             peak 41.1 GB
+ECO: extraction and repair      21:20        10 min, 820 nets changed, 827
+                                             to route
+ECO: detailed route             22:24        50 min on 12 threads, 396, 77,
+                                             70 and 0 violations, 39.7 GB
+ECO: final report and GDS       22:53        28 min
+Command and own checks          00:11        1 h 18 min, beside run 5 and
+                                             ``make views views-check``
+==============================  ===========  ===============================
+
+``make signoff`` took 6 h 44 min in all, with a peak of 41.1 GB. The
+synthesised netlist differs from the earlier build only in the source paths
+of its attributes, since the clone lies in another folder. From the
+floorplan on, the results equal those of runs 1 to 3 byte for byte (SHA-256
+of ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` and
+of the ECO's ``6_final.odb``, ``6_final.def`` and ``6_final.v``; the GDS
+differs only in its header). The global-route database differs in bytes,
+with the same wire length (953,079 um), buffers (779) and hold buffers
+(326). Flow figures::
+
+    eco before repair: fast hold worst slack -2.9 ps, TNS -5.3 ps
+    eco: 820 nets changed
+    eco: 46 wires with a non-default rule read back with their full width
+    eco after route: slow setup worst slack 26.8 ps, TNS 0.0 ps
+    eco after route: slow hold worst slack 30.7 ps, TNS 0.0 ps
+    eco after route: fast hold worst slack 2.0 ps, TNS 0.0 ps
+    eco after route: 0 slew and 0 capacitance violations
+
+The command (``signoff run signoff/map_detector.toml -j 6``) ended::
+
+    PASS  routing      6 of 6 items passed, 3901 s
+    PASS  drc          3 of 3 items passed, 4677 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS map_detector: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of runs 1 and 2: setup +27.3 ps at SS (shift +2.56
+ns), hold +2.0 ps at FF, +16.9 ps at TT and +30.7 ps at SS in both modes,
+skew 49.2 ps, port-register skew 16.4 ps, clock slew 45.8 ps at TT, IR drop
+1.16% (8.1 mV), 159.2 mW at TT, 755.2 mm of wire, 123,226 placed cells. The
+lock group is not applicable in the clone, which has no locked copy of the
+limits beside it to compare with, as in CI; it passed in runs 1 and 2, which
+ran in the project's own working folder at the same limits.
+
+Own checks: four-state on the RTL and the final netlist, scan shift through
+17 chains, shares (94.62% gated, 1.07% SLVT), power (idle 11.8%, half rate
+57.8%), ``check-clock-final`` (276.5 to 331.8 ps, skew 55.3 ps, port
+registers within 38.2 ps of their mean) and ``check-floorplan-final``
+passed. ``check-clock-wires`` failed as in runs 1 and 2
+(``clk_node2_196_net`` at 87% on M6 and M7, pending row ``clock_wires``), so
+``make signoff`` exited with status 2.
+
+On the same database, ``make views views-check`` (31 min, beside the
+command) passed: 144 Liberty arcs at SS and at FF within 0.00 ps of the
+block, LEF, GDS, netlist, SDC and SPEF read back. ``make pins-doc``, ``make
+port-timing`` and ``make clock-report-ff`` gave the committed pages
+unchanged; ``make power-doc`` changed only the SPEF's checksum, whose header
+carries its date.
+
+Run 5: ``signoff run signoff/map_detector.toml --release -j 6 --out
+build/signoff-release`` in the same clone, started at 22:53 once run 4's ECO
+stage had written its GDS, beside run 4's command run and own checks.
+
+It ended at 00:13, after 1 h 20 min::
+
+    PASS  routing      6 of 6 items passed, 3823 s
+    FAIL  mutants      1 of 2 items passed, 4706 s
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 4775 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL map_detector (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release verdict is SIGNOFF FAIL, on the release bar on control mutants
+alone, with the same seven survivors (90, 99, 100, 101, 103, 104 and 108)
+as run 3: the design's own bench catches 13 of 20, and the command's proof,
+which would set aside mutants that no port can see, is cut off after 20 s of
+CPU (tool, runs/mutants-release.rst). Every other group passed under the
+release bars.
+
+Earlier runs on route-3's base route
+------------------------------------
 
 1. ``make signoff`` at commit ab807df, started at 09:28 in the ``build/`` of
    run route-3. That build was made from an empty ``build/`` at d1dfe5a, and
@@ -14,12 +115,6 @@ Three runs on one database, on 2026-12-24, on 15 cores:
    own checks.
 3. ``signoff run signoff/map_detector.toml --release -j 4 --out
    build/signoff-release`` at c46c178, beside run 2.
-
-``build/`` was therefore not empty for this release, and no ``make signoff``
-ran from an empty ``build/`` at the release commit: that takes about 6 h 15
-min (run route-3) and, with the release run after it, does not fit in one
-working session. This is a deviation from the release procedure of the
-hand-off issue, written down here and not worked round.
 
 Cause and fix
 -------------
@@ -184,4 +279,6 @@ Still open
   times the changed nets without wire parasitics (EST-0027), so 8 ps of its
   10 ps hold margin went in the new wires. None of them acted in this run.
 - Half-rate power is 0.2 points under its limit.
-- No ``make signoff`` from an empty ``build/`` at the release commit.
+- ``runs/signoff.csv`` still holds run eco-1's figures: a release run
+  cannot record, and no run of its own with ``--record`` was made.
+- The lock group was not applicable in the clean clone of runs 4 and 5.

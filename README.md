@@ -10,22 +10,21 @@ over APB on an asynchronous 250 MHz clock.
 
 ![Routed layout](runs/release-1.0.png)
 
-`make signoff` at release 1.0, commit c46c178, ended **SIGNOFF PASS** (29
-groups passed; run release-1.0). It ran on the database that `make signoff`
-at commit ab807df built: that run redid the ECO and sign-off on the base
-route of run route-3, whose stage inputs are unchanged in content, and failed
-only on a pending row with nothing left under it, which c46c178 removes. The
-ECO now shows its detailed route the full width of the 0.16 um clock wires,
-which removed route-3's 4 M6 spacing markers. No `make signoff` has run from
-an empty `build/` at c46c178 (runs/release-1.0.rst).
+`make signoff` at release 1.0, commit 2564099, in a fresh clone with an
+empty `build/`, ended **SIGNOFF PASS** (28 groups passed, and the lock comparison not
+applicable in the clone, as in CI; run release-1.0, runs/release-1.0.rst). It rebuilt every result from the committed files, and
+its final database, DEF and netlist are identical, byte for byte, to those
+that the earlier runs of release-1.0 built on route-3's base route. The ECO
+shows its detailed route the full width of the 0.16 um clock wires, which
+removed route-3's 4 M6 spacing markers.
 
 Every own check passed but one: one of the 44 upper clock nets has 87% of
 its wire on M6 and M7 against 90% (row `clock_wires` in `signoff/pending`).
-`signoff run --release` at c46c178 ended SIGNOFF FAIL on one group,
-mutants: the release bar on control mutants (13 of 20 by the own bench,
-against 70%) cannot be met by this command (see Sign-off); every other group
-passed. The three acceptances of the
-hand-off stay open until their owners give them.
+`signoff run --release` at 2564099, on the same database, ended SIGNOFF
+FAIL on one group, mutants: the release bar on control mutants (13 of 20 by
+the own bench, against 70%) cannot be met by this command (see Sign-off);
+every other group passed. The three acceptances of the hand-off stay open
+until their owners give them.
 
 The RTL is frozen at commit f309ce6, the last change to `rtl/`. The core
 outline of 265.68 um square in a 270 um die (72,900 um2) comes from its
@@ -34,8 +33,8 @@ made in the flow or by ECO.
 
 ## Targets and measured results
 
-Every figure is from run release-1.0: `make signoff` at commit ab807df on the
-base route of run route-3 (runs/release-1.0.rst).
+Every figure is from run release-1.0: `make signoff` at commit 2564099 from
+an empty `build/` (runs/release-1.0.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -76,12 +75,11 @@ half.
 ## Sign-off
 
 `signoff run signoff/map_detector.toml -j 6`, from `make signoff` at commit
-ab807df on the ECO stage's database and GDS (run release-1.0), in both modes
-at SS, TT and FF with flat timing, ended SIGNOFF FAIL: 28 groups passed, and
-routing failed only on its stale pending row (`nothing fails under the
-pending row ...: remove the row`), which commit c46c178 removes. `make
-signoff` at c46c178 then ended SIGNOFF PASS with the same figures (29 groups
-passed). Antenna is not applicable, since the kit has no antenna rules.
+2564099 from an empty `build/` on the ECO stage's database and GDS (run
+release-1.0), in both modes at SS, TT and FF with flat timing, ended SIGNOFF
+PASS: 28 groups passed, and the lock comparison was not applicable in the
+clean clone (it passed at c46c178 in the working folder). Antenna is not applicable, since the kit has no
+antenna rules.
 
 | Group | Item | Figure |
 |---|---|---|
@@ -173,12 +171,12 @@ chip integration and the two neighbours.
 | `python3 -m unittest discover -s model` | The reference model's self-test |
 | `python3 model/gen_cases.py --check` | Compares the committed vectors in `tests/cases/` with the model |
 
-A full `make signoff` from an empty `build/` took 6 h 15 min in run route-3
-on 15 cores: 3 h 0 min to the routed base database (detailed route 1 h 27
-min on 12 threads, 40.6 GB at its peak), 2 h 2 min for the ECO stage, whose
-detailed route on 8 threads visits the whole die in its first two passes, and
-1 h 13 min for the command beside the own checks. In run release-1.0 the
-ECO's detailed route took 53 min on 12 threads (39.6 GB at its peak).
+A full `make signoff` from an empty `build/` took 6 h 44 min in run release-1.0
+on 15 cores: 3 h 43 min to the routed base database (its detailed-route step
+1 h 47 min on 12 threads, 41.1 GB at its peak), 1 h 43 min for the ECO stage
+(its detailed route 50 min on 12 threads, 39.7 GB at its peak) and
+1 h 18 min for the command beside the own checks, with the release run,
+the views and their check beside them.
 
 The tools are those of the machine: the installed `signoff` command, which is
 the project's sign-off and which the project needs, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
@@ -186,8 +184,9 @@ platform, Yosys with its built-in slang frontend, Verilator, Icarus Verilog
 and OpenROAD. `.ci/run` installs the Debian packages that CI needs and runs
 `make ci`. In a clean clone of commit 3e1036c, with an empty HOME and
 CI=true, `.ci/run` passed in 50 minutes 42 seconds on 15 cores, against the
-requirements' aim of 20 minutes. Most of it is the placement run and the
-mutants.
+requirements' aim of 20 minutes; the project's CI passed on commit 2564099
+in 3,799 s. Most of it is the placement run and the mutants. `.ci/run` was
+not run again locally after 3e1036c.
 
 `build/` holds every result and is not committed. Remove it to start from
 nothing.
