@@ -114,13 +114,23 @@ foreach net [$block getNets] {
 }
 
 # Take out the fillers and open an incremental global route
+# The global route's own hook (flow/route_place.tcl) gives the clock layers,
+# the legalisation reach and the long-wire split of repair_design.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Clock nets keep to M6 and M7, as at global route (flow/route_place.tcl)
-set_routing_layers -clock M6-M7
+# Estimate the changed nets from their placement
+# Reading a SPEF sets no parasitics source, so the resizer timed every net
+# that it made or changed on wire load models (EST-0027). With placement as
+# the source it estimates those nets on Steiner trees and keeps the extracted
+# values of every other net. estimate_parasitics is not used, because it
+# replaces the extracted values of all nets. Global routing as the source
+# stops design repair on a routed database with RSZ-0074 (a net whose routes
+# reach one of its two loads), even after a fresh global route.
+est::set_parasitics_src placement
 
 # Buffer each scan output that its chain's last flop drives directly
 # The chains are stitched after the flow buffers its ports, so that flop can
@@ -143,9 +153,13 @@ foreach item [unbuffered_scan_outputs $block] {
 }
 global_connect
 
-# Repair slew and capacitance, then hold with the flow's margin
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair slew and capacitance, then setup, then hold
+# Design repair takes the global route's slew margin and, through its hook,
+# the long-wire split. Setup repair keeps to the moves in ECO_SETUP_MOVES.
+log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN)
+log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -sequence $::env(ECO_SETUP_MOVES) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalise only new and resized cells
 # Every other cell is locked, so that its wires stay valid.
@@ -160,7 +174,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement -max_displacement {1000 400}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -21,10 +21,14 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # The stage repairs when a corner's hold slack is under this guard, or on
 # any other miss (flow/eco.tcl).
 ECO_HOLD_GUARD_PS = 2
+# Setup repair on the routed database only resizes cells and swaps their
+# threshold voltage. Its other moves trace nets through the global routes,
+# and on a routed database they stopped the repair with RSZ-0074.
+ECO_SETUP_MOVES = vt_swap,sizeup
 ECO_SESSION = $(ECO_ORFS) \
   ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc \
   ECO_NAMED_ODB=$(ECO_RESULTS)/5_4_eco_named.odb ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef \
-  ECO_HOLD_GUARD_PS=$(ECO_HOLD_GUARD_PS)
+  ECO_HOLD_GUARD_PS=$(ECO_HOLD_GUARD_PS) ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
 
 .PHONY: eco
 
