@@ -35,3 +35,12 @@ POWER_RUN ?=
 power-doc:
 	@if [ -z "$(POWER_RUN)" ]; then echo "power doc: name the measured run with POWER_RUN"; exit 1; fi
 	$(PYTHON) scripts/power_doc.py $(POWER_RESULTS) doc/power.rst --run $(POWER_RUN)
+
+# Break the clock power down by tree level, from the last power check's activity
+CLOCK_LEVELS = $(CHECKS)/clock_levels
+.PHONY: clock-power-levels
+clock-power-levels:
+	mkdir -p $(CLOCK_LEVELS)
+	$(PYTHON) scripts/clock_power_levels.py --netlist $(CHECK_NETLIST) --spef $(POWER_SPEF) \
+	  --activity $(dir $(POWER_RESULTS)) --reference $(POWER_RESULTS) --work $(CLOCK_LEVELS) \
+	  2>&1 | tee $(CLOCK_LEVELS)/clock_levels.log
