@@ -346,6 +346,79 @@ load (DR-27), the port registers lay within 38.1 ps of their mean by the own
 check and 16.4 ps by the sign-off (DR-28), and hold passed at every corner
 in both modes, +2.0 ps at FF (DR-29 and DR-30).
 
+Leaf gate and relocation review
+-------------------------------
+
+Before release 1.1's tree and RTL change, the changed plan (sections Clock
+tree, revision for release 1.1, and Register relocation) was reviewed
+against the requirements alone, with concrete cases worked through every
+mode change, each reset alone and together, lane enable changes, framing
+errors, full rate, half rate and idle, scan shift, and the budgets at SS and
+FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-31
+     - medium
+     - A register on a level buffer below a leaf gate and a free register
+       on a level buffer below a leaf buffer have the same driver. Counted
+       by the clock pin's driver, only the 832 port registers behind gate
+       copies would count as gated, about 21% against 92%.
+     - The plan defines the count: a register is gated when its clock pin,
+       traced back through buffers and inverters, meets a gate. The count
+       is taken again on the netlist with the relocation.
+     - ``make check-shares`` on the tree's netlist (runs cts-5 and cts-6)
+   * - DR-32
+     - medium
+     - The backward engine's change is not a pure relocation: the path from
+       ``h`` to the second ``L(d)`` stage has two registers fewer, which is
+       exact only while ``h`` holds through a pass. With ``2h`` formed as an
+       8-bit signed value, ``h`` of 64 and ``r`` of 0 give a candidate of
+       192 against -64. The change also reopens the RTL after the freeze of
+       release 1.0.
+     - The plan states the rewrite and its condition, ``2h`` zero-extended,
+       and the bound of the new sum in the Widths table. The clock-gate
+       testbench asserts that the read level register never changes while
+       the group's read pipeline holds a symbol. Release 1.0 is rebuilt
+       from its own commit.
+     - Clock-gate testbench read-level check (both seeds), bench saturation
+       run, an exhaustive comparison of the two forms over every ``r``,
+       ``h`` and ``max(DA, DB)`` (run place-5)
+   * - DR-33
+     - low
+     - The port-register rule would match a chain's first or last register
+       through ``scan_in`` or ``scan_out``, and every register if ``SE``
+       counted, through the ``scan_en`` buffer tree.
+     - Only ``D`` and ``QN`` count, and a gate is a port-register gate when
+       more than half of its registers are port registers.
+     - Tree script log: 64 port-register gates and 108 leaf gates (runs
+       cts-5 and cts-6)
+   * - DR-34
+     - low
+     - The margin of ``h`` was stated as about 8 cycles. By the plan's own
+       stage counts, address 15 is on the bank pins in cycle 245 and its
+       second ``L(d)`` stage in cycle 250, and the next load of the read
+       level register comes no earlier than cycle 256. The Memories section
+       gave the last read as cycle 248.
+     - The plan states at least 6 cycles, and the last read in cycle 245.
+     - Clock-gate testbench read-level check
+   * - DR-35
+     - low
+     - The clone rule, the SRAM level buffers' leaf, the output gate's
+       exception and the read level register were left stale or undefined
+       by the change.
+     - The plan restates the clone rule for port-register gates only, puts
+       the SRAM level buffers under the buffer leaves, gives the output
+       gates' reason and defines the read level register.
+     - This page and the plan
+
 Checked without a fault
 -----------------------
 

@@ -93,6 +93,7 @@ Quantity                       Bound            Bits
 ``D + g+``                     [-319, 190]      10
 step before ``sat8``           [-127, 318]      10
 ``DA + DB + g+``               [-447, 317]      10
+``-g+ - 2h - max(DA, DB)``     [-444, 319]      10
 ``L(d)``                       [-317, 445]      10
 ``x``                          [-445, 445]      10
 ``x`` plus rounding offset     [-445, 509]      10
@@ -202,7 +203,7 @@ Cycle  Stage                     Holds
 3      backward step             ``g+_k``, ``g-_k``, ``DA_(k-1)``, and ``DB_k``
                                  in the metric register
 4      L(d) stage 1              the smaller and the larger of ``DA_(k-1)``
-                                 and ``DB_k``, with the branch metrics
+                                 and ``DB_k``, with ``g+_k``
 5      L(d) stage 2              the two candidates of the first maximum
 6      L(d) stage 3              ``L(d_k)``
 7      decoder stage 1           magnitude and sign of ``L(d_k)`` and
@@ -238,7 +239,8 @@ overwritten in the same bank, and its partial words are never read. While a
 segment is written into one bank, the previous complete segment is read in
 reverse from the other, so each bank makes at most one access per cycle and a
 single port suffices. The backward pass runs at one step per cycle whatever
-the input rate. Its last read comes 248 cycles after the index-255 transfer,
+the input rate. Its last read is on the bank pins 245 cycles after the
+index-255 transfer,
 and the next segment that uses that bank can write it 261 cycles after that
 transfer at the earliest, so the input is never stalled.
 
@@ -276,7 +278,9 @@ The outcome of each transfer, including abandoned segments and dropped
 transfers, is given in the interface specification, section Input transfers.
 Each accepted segment start takes a snapshot of the core's copy of the
 settings, and the backward pass carries the snapshot of the bank that it
-reads. The register map, UPDATE_PENDING and the sticky FRAMING_ERROR are in
+reads. The group's read level register holds that snapshot's level offset
+``h`` for the backward steps and the ``L(d)`` stages, and it is loaded only
+when a segment completes. The register map, UPDATE_PENDING and the sticky FRAMING_ERROR are in
 section APB registers, and the handshake that brings the settings to the core
 is in section Settings crossing. The rounds of that handshake run
 continuously, so after a reset of either side the core holds the registers'
@@ -393,8 +397,10 @@ Clock tree
 
 Synthesis gives one clock gate to each enable, and a group's gates reach up to
 240 registers spread over most of the core. Before the tree is built, each
-gate is therefore cloned by location into copies of at most 32 registers
-within 40 um, all with the same clock, enable and test enable. A copy of at
+gate of the input and output port registers is therefore cloned by location
+into copies of at most 32 registers within 40 um, all with the same clock,
+enable and test enable. Every other gate moves up to the leaves, as given
+below. A copy of at
 most 20 registers is an ICGx5 SLVT cell, and a fuller one an ICGx8DC SLVT
 cell, which takes under 30 ps with 30 registers. An ICGx4 LVT copy broke the
 60 ps clock transition at TT with 31 registers (64.7 ps, run route-1). The
@@ -420,12 +426,17 @@ Trunk           2 BUFx12f                   north along the west edge from the
 H-tree root     BUFx12f, two in parallel    the four quarters of the core
 Levels 1 and 2  BUFx12f, two a node         the four quarters of their region
 Level 3         BUFx16f, two a node         the leaves of their region
-Leaf            BUFx16f with an ICGx8DC     at most 6 gate copies or level
-                copy, else BUFx12f          buffers, at their centre
-Gate or level   ICGx5, ICGx8DC, BUFx4f or   at most 20 registers (ICGx5 gate
-                BUFx6f                      copy), 21 to 32 registers (ICGx8DC
-                                            copy), 16 free registers within 25
-                                            um (BUFx4f), or one SRAM clock pin
+Leaf            ICGx5 copy of an engine,    at most 6 level buffers of its own
+                entry, write or capture     gate within the region of a level-3
+                gate                        node, at their centre
+Leaf            BUFx16f with an ICGx8DC     at most 6 port-register gate copies,
+                copy, else BUFx12f          free level buffers or SRAM level
+                                            buffers, at their centre
+Gate or level   ICGx5, ICGx8DC, BUFx4f or   at most 20 port registers (ICGx5
+                BUFx6f                      gate copy), 21 to 32 port registers
+                                            (ICGx8DC copy), 16 registers within
+                                            25 um below a leaf gate or free
+                                            (BUFx4f), or one SRAM clock pin
                                             (BUFx6f)
 ==============  ==========================  ====================================
 
@@ -492,6 +503,36 @@ became ICGx5, the leaves without an ICGx8DC copy BUFx12f, and the free
 registers' level buffers BUFx4f, for the idle clock power that kept half-rate
 power at 58.4% (run eco-1; cell figures in run route-3, Clock gates). The
 SRAM level buffers stay BUFx6f.
+
+Revision for release 1.1: every gate copy's clock pin toggled in every
+cycle, open or not, and the leaf nets to those pins carried most of the clock
+tree's idle power (run power-levels-1). The forward engine, backward engine
+and decode gates of each lane and the entry, write and capture gates of each
+group take their enables from registers one stage ahead inside the core, and
+they therefore move up to the leaves. Its registers hang on BUFx4f level
+buffers by the free registers' rule, and each leaf over those buffers is an
+ICGx5 copy of the gate with its enable and test enable, so a closed gate stops
+its whole subtree. The copies of one gate are formed over the region of a
+level-3 node, which holds 3.4 level buffers a copy against 2.2 over a leaf's
+region. The gates of the input and output port registers keep their copies
+below the leaf buffers, because the input gate's enable comes from
+``cr_valid`` at the pin, which has no cycle to spare, and so that both port
+register sets keep the cells and depth of release 1.0. The output gates stay
+for that reason alone. The tree script tells a port-register gate by its
+registers: more than half of them have a data input (``D``) or output
+(``QN``) that reaches a port through at most four buffers or inverters. A
+chain's last register, whose output also reaches ``scan_out``, is one
+register of its gate and does not move the gate. On the release-1.0
+placement this gives the 32 input and 32 output gates and 108 leaf gates.
+Every register and SRAM clock pin still has the same number of cells from
+the port, eight. A register counts as gated when its clock pin, traced back
+through buffers and inverters, meets a gate (``make check-shares``), which
+holds for a register on a level buffer below a leaf gate.
+
+A leaf gate's clock arrives one cell earlier than a copy's below a leaf did,
+so its enable, launched by registers that are clocked later, has about one
+cell delay less setup margin and as much more hold margin. Its enable net
+drives fewer pins than before.
 
 Sizes and margins
 -----------------
@@ -593,6 +634,24 @@ across a recursion loop, whose single register and start multiplexer must
 stay as the step needs them. For example, registering ``r`` (7 bits) in place
 of ``g+`` and ``g-`` (18 bits) would save flops but put the branch-metric
 subtraction into the loop's cycle, which takes most of the loop's margin.
+
+The backward engine's first ``L(d)`` stage carries ``g+_k`` alone and not
+``g-_k``, because ``g- = -g+ - 2h`` with the level offset ``h`` of the pass
+(``2h`` zero-extended). The second stage then forms ``g- - max(DA, DB)`` as
+``-g+ - 2h - max(DA, DB)``, a three-operand sum of 10 bits. This takes 8
+flops off each dimension, 512 in all, at the same latency, because synthesis
+already shares the low bit of ``g+`` and ``g-`` (it is the low bit of ``r``
+plus ``h`` in both). Note that this is a rewrite as well as a relocation: the
+path from ``h`` to the second stage has two registers fewer, which is exact
+only because ``h`` holds through a pass. The read level register is loaded
+only when a segment completes, and at full rate the second stage of address
+15 is loaded at least 6 cycles before that, so both stages of one symbol see
+the same ``h``. The clock-gate testbench asserts that the read level register
+never changes while the group's read pipeline holds a symbol.
+
+This change and the leaf gates reopen the RTL and the tree after the freeze
+of release 1.0, for the half-rate power margin (run power-levels-1). Release
+1.0 is rebuilt from its own commit.
 
 Verification
 ------------

@@ -7,43 +7,9 @@ rename_bracketed [ord::get_db_block]
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
-# Clone the clock gates by location: at most 32 registers within 40 um each
-set ::icg_cluster_sinks 32
-set ::icg_cluster_span 40
 source [file join [file dirname $::env(PRE_CTS_TCL)] icg_clone.tcl]
-
-# Size the gate copies by their register count
-# With ICGx2 and ICGx4 (LVT) a copy took 20 to 60 ps for 1 to 31 registers,
-# and ICGx4 broke the 60 ps clock transition at TT (run route-1). ICGx8DC
-# (SLVT) takes under 30 ps for 30 registers, but the clock pin of a DC gate
-# loads 6.3 fF against 2.3 fF for ICGx5, and the gate clock pins toggle in
-# every cycle, open or not, which kept half-rate power at 58.4% of full load
-# in run eco-1. A copy of at most 20 registers therefore takes ICGx5 (SLVT).
-# It takes 31.3 ps for 20 registers at SS against 23.5 ps for ICGx8DC with
-# 32, and its lighter pin takes up to 9 ps off the leaf (cells without
-# wires). Fuller copies keep ICGx8DC, since ICGx5 with 32 registers and their
-# wire came 4 to 12 ps later, with up to 62 ps of transition at TT (run
-# route-3, Clock gates).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set small_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-set gate_counts {0 0}
-foreach inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate_net [[$inst findITerm GCLK] getNet]
-  set registers [expr {$gate_net eq "NULL" ? 0 : [llength [$gate_net getITerms]] - 1}]
-  if {$registers <= 20} {
-    $inst swapMaster $small_gate
-    lset gate_counts 0 [expr {[lindex $gate_counts 0] + 1}]
-  } else {
-    $inst swapMaster $large_gate
-    lset gate_counts 1 [expr {[lindex $gate_counts 1] + 1}]
-  }
-}
-puts "cts: [lindex $gate_counts 0] ICGx5 and [lindex $gate_counts 1] ICGx8DC gate copies"
 
 # The core clock gets a tree of its own here, and the builder is left with
 # pclk. The builder's leaves stood up to 110 um from their gates, and its
@@ -117,6 +83,30 @@ proc halve {items} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
+# Put a copy of a gate at a leaf, and return its clock pin
+proc leaf_gate {gate x y loads} {
+  set block [ord::get_db_block]
+  lassign [dict get $::leaf_gate_pins $gate] enable test
+  dict incr ::leaf_gate_copies $gate
+  set name "${gate}_leaf[dict get $::leaf_gate_copies $gate]"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm ENA] connect $enable
+  [$inst findITerm SE] connect $test
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm GCLK] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return [list [$inst findITerm CLK] $x $y]
+}
+
 # Pick a leaf's master by its load
 # A leaf with an ICGx8DC copy keeps BUFx16f. A leaf of ICGx5 copies and level
 # buffers carries a third of that pin load or less, and BUFx12f reaches its
@@ -134,18 +124,42 @@ proc leaf_master {group} {
 # Each node sits at its region's centre and drives the four quarters through
 # two buffers, one for each half, which took 15 ps off the upper levels.
 proc region_tree {items x0 y0 x1 y1 depth} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [clear_of_macros [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
   if {$depth == [llength $::clock_level_masters]} {
     set leaves {}
-    foreach group [icg_split $items 6 1000 [[ord::get_db_block] getDbUnitsPerMicron]] {
+    foreach group [icg_split $items 6 1000 $dbu] {
       lassign [clear_of_macros {*}[group_centre $group]] gx gy
       lappend leaves [clock_buffer [leaf_master $group] $gx $gy $group clk_leaf]
     }
     return $leaves
   }
+
+  # Gather each leaf gate's level buffers over the last node's whole region
+  # A gate's level buffers spread over two or three leaf regions, where leaf
+  # gates of one region averaged 2.2 buffers. The copies stay at leaf depth,
+  # since the last node drives them beside its leaf buffers.
+  set children {}
+  if {$depth == [llength $::clock_level_masters] - 1} {
+    set classes [dict create]
+    set free {}
+    foreach item $items {
+      if {[lindex $item 3] eq ""} {
+        lappend free $item
+      } else {
+        dict lappend classes [lindex $item 3] $item
+      }
+    }
+    dict for {gate members} $classes {
+      foreach group [icg_split $members 6 1000 $dbu] {
+        lassign [clear_of_macros {*}[group_centre $group]] gx gy
+        lappend children [leaf_gate $gate $gx $gy $group]
+      }
+    }
+    set items $free
+  }
   set xm [expr {($x0 + $x1) / 2}]
   set ym [expr {($y0 + $y1) / 2}]
-  set children {}
   foreach box [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]] {
     lassign $box bx0 by0 bx1 by1
     set inside {}
@@ -171,6 +185,41 @@ proc region_tree {items x0 y0 x1 y1 depth} {
   return $drivers
 }
 
+# Follow a net through at most four buffers or inverters to a port
+proc reaches_port {net from depth} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $from || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set next [$pin getNet]
+      if {$next ne "NULL" && $next ne $net && [$next getSigType] eq "SIGNAL"
+          && [reaches_port $next $inst [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Tell a port register by its data input or output
+proc port_register {inst} {
+  foreach pin {D QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [reaches_port [$iterm getNet] $inst 4]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set ::clock_buffer_count 0
 set ::clock_macro_boxes {}
 foreach inst [$block getInsts] {
@@ -181,6 +230,95 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set clock_net [$block findNet clk]
+
+# Sort the core clock's gates by what they gate
+# A gate whose registers are mostly port registers keeps its copies below the
+# leaves, so the input and output port registers stay at the depth and cells
+# of release 1.0. Every other gate takes its enable from a register one stage
+# ahead, and it moves up to the leaves: its registers hang on level buffers,
+# and each leaf over those buffers is a copy of the gate. A closed gate then
+# stops its whole subtree, where a copy below a leaf buffer had its clock pin
+# toggled in every cycle.
+set port_gates {}
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clock_net} {
+    continue
+  }
+  set registers 0
+  set ports 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr registers
+      incr ports [port_register [$iterm getInst]]
+    }
+  }
+  if {2 * $ports > $registers} {
+    lappend port_gates $inst
+  } else {
+    lappend leaf_gates $inst
+  }
+}
+puts "cts: [llength $port_gates] gates of port registers and [llength $leaf_gates] gates for the leaves"
+
+# Hang each leaf gate's registers on level buffers
+# The buffers take the free registers' rule below, at most 16 within 25 um
+# on BUFx4f, and keep the gate's enable and test enable for its leaf copies.
+set ::leaf_gate_pins [dict create]
+set ::leaf_gate_copies [dict create]
+set gated_sinks {}
+foreach gate $leaf_gates {
+  set name [$gate getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  dict set ::leaf_gate_pins $name [list [[$gate findITerm ENA] getNet] [[$gate findITerm SE] getNet]]
+  foreach cluster [icg_split $registers 16 25 $dbu] {
+    lassign [group_centre $cluster] x y
+    lappend gated_sinks [concat [clock_buffer BUFx4f_ASAP7_75t_SL $x $y $cluster clk_level] [list $name]]
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated_net
+}
+puts "cts: [llength $gated_sinks] level buffers below the leaf gates"
+
+# Clone the port registers' gates by location: at most 32 registers within 40 um each
+icg_clone_all $port_gates 32 40
+
+# Size the gate copies by their register count
+# With ICGx2 and ICGx4 (LVT) a copy took 20 to 60 ps for 1 to 31 registers,
+# and ICGx4 broke the 60 ps clock transition at TT (run route-1). ICGx8DC
+# (SLVT) takes under 30 ps for 30 registers, but the clock pin of a DC gate
+# loads 6.3 fF against 2.3 fF for ICGx5, and the gate clock pins toggle in
+# every cycle, open or not, which kept half-rate power at 58.4% of full load
+# in run eco-1. A copy of at most 20 registers therefore takes ICGx5 (SLVT).
+# It takes 31.3 ps for 20 registers at SS against 23.5 ps for ICGx8DC with
+# 32, and its lighter pin takes up to 9 ps off the leaf (cells without
+# wires). Fuller copies keep ICGx8DC, since ICGx5 with 32 registers and their
+# wire came 4 to 12 ps later, with up to 62 ps of transition at TT (run
+# route-3, Clock gates).
+set small_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_counts {0 0}
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set registers [expr {$gate_net eq "NULL" ? 0 : [llength [$gate_net getITerms]] - 1}]
+  if {$registers <= 20} {
+    $inst swapMaster $small_gate
+    lset gate_counts 0 [expr {[lindex $gate_counts 0] + 1}]
+  } else {
+    $inst swapMaster $large_gate
+    lset gate_counts 1 [expr {[lindex $gate_counts 1] + 1}]
+  }
+}
+puts "cts: [lindex $gate_counts 0] ICGx5 and [lindex $gate_counts 1] ICGx8DC gate copies"
 
 # Hang each SRAM clock pin on a buffer beside the macro
 # An SRAM clock pin loads 25 fF, as much as 50 register clock pins.
@@ -220,11 +358,11 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 set bounded {}
-foreach sink $sinks {
-  lassign $sink iterm x y
+foreach sink [concat $sinks $gated_sinks] {
+  lassign $sink iterm x y gate
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-  lappend bounded [list $iterm $x $y]
+  lappend bounded [list $iterm $x $y $gate]
 }
 
 # Build the H-tree: root and first two levels BUFx12f, third BUFx16f
@@ -257,8 +395,9 @@ for {set k 1} {$k >= 0} {incr k -1} {
 }
 [lindex $loads 0 0] connect $clock_net
 global_connect
-puts [format "cts: core clock tree of %d buffers, root at (%.1f, %.1f) um" \
-  $::clock_buffer_count [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+puts [format "cts: core clock tree of %d buffers and %d leaf gate copies, root at (%.1f, %.1f) um" \
+  $::clock_buffer_count [::tcl::mathop::+ 0 {*}[dict values $::leaf_gate_copies]] \
+  [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 
 # Route the trunk and the top three levels wide
 # These nets span 30 to 260 um, where wire resistance sets the insertion

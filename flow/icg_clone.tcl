@@ -10,9 +10,8 @@
 # centre. The function is unchanged: every copy computes the same gated
 # clock. Detailed placement after the tree legalises the copies.
 #
-# Settings (Tcl variables, set before sourcing):
-#   ::icg_cluster_sinks   largest cluster, in register clock pins
-#   ::icg_cluster_span    largest half-perimeter of a cluster's box, in um
+# icg_clone_all takes the gates to clone, the largest cluster in register
+# clock pins and the largest half-perimeter of a cluster's box in um.
 
 proc icg_split {sinks max_sinks max_span dbu} {
   # sinks: list of {iterm x y}; returns a list of clusters
@@ -45,7 +44,7 @@ proc icg_split {sinks max_sinks max_span dbu} {
     [icg_split [lrange $sorted $cut end] $max_sinks $max_span $dbu]]
 }
 
-proc icg_clone_all {max_sinks max_span} {
+proc icg_clone_all {gates max_sinks max_span} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -53,12 +52,6 @@ proc icg_clone_all {max_sinks max_span} {
   set large [$db findMaster ICGx4_ASAP7_75t_L]
   if {$small eq "NULL" || $large eq "NULL"} {
     error "icg_clone: clock gate masters not found"
-  }
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[string match "ICG*" [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
   }
   set before [llength $gates]
   set copies 0
@@ -132,4 +125,3 @@ proc icg_clone_all {max_sinks max_span} {
     $before [expr {$before + $copies}] $largest $max_span]
 }
 
-icg_clone_all $::icg_cluster_sinks $::icg_cluster_span

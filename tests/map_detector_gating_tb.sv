@@ -109,6 +109,95 @@ endmodule
 
 bind ICGx1_ASAP7_75t_L gate_probe probe (.gated_clock(GCLK));
 
+// Read level record
+package read_level_pkg;
+
+  localparam int GROUPS = gate_record_pkg::GROUPS;
+
+  bit hierarchy = 1'b0;
+  bit bound [GROUPS] = '{default: 1'b0};
+  int strays = 0;
+  longint checked [GROUPS] = '{default: 0};
+  longint changes [GROUPS] = '{default: 0};
+  longint violations = 0;
+
+  function automatic int enroll(input string path);
+    int group;
+    group = gate_record_pkg::index_after(path, "g_group[");
+    if (group < 0 || group >= GROUPS || bound[group]) begin
+      strays++;
+      return -1;
+    end
+    bound[group] = 1'b1;
+    return group;
+  endfunction
+
+endpackage
+
+// Read level check, bound into every lane group
+module read_level_check #(
+  parameter int VALID_WIDTH = 8,
+  parameter int LEVEL_WIDTH = 7
+) (
+  input logic                   clk,
+  input logic                   reset,
+  input logic [VALID_WIDTH-1:0] read_valid,
+  input logic [LEVEL_WIDTH-1:0] level
+);
+
+  int group = -1;
+  longint cycle = 0;
+  bit reset_seen = 1'b0;
+  logic [VALID_WIDTH-1:0] valid_before = '0;
+  logic [LEVEL_WIDTH-1:0] level_before = '0;
+
+  initial group = read_level_pkg::enroll($sformatf("%m"));
+
+  // Hold the level while the read pipeline holds a symbol
+  // Nothing is judged before the first reset, because the design starts from random flop values.
+  always @(posedge clk) begin
+    cycle++;
+    if (reset)
+      reset_seen = 1'b1;
+    if (group >= 0 && reset_seen && !reset) begin
+      if (read_valid != '0 || valid_before != '0) begin
+        read_level_pkg::checked[group]++;
+        if (level != level_before) begin
+          read_level_pkg::violations++;
+          $error("group %0d, cycle %0d: group_read_level changed from %0d to %0d inside a read pass (read_valid %b, %b the cycle before)",
+                 group, cycle, level_before, level, read_valid, valid_before);
+        end
+      end else if (level != level_before) begin
+        read_level_pkg::changes[group]++;
+      end
+    end
+    valid_before = read_valid;
+    level_before = level;
+  end
+
+endmodule
+
+bind lane_group read_level_check #(
+  .VALID_WIDTH($bits(read_valid)),
+  .LEVEL_WIDTH($bits(group_read_level))
+) level_check (
+  .clk(clk),
+  .reset(reset),
+  .read_valid(read_valid),
+  .level(group_read_level)
+);
+
+// Hierarchy mark
+// The mutants check runs a flattened netlist with no lane_group or segment_ctrl inside,
+// so the read level check is required only where this mark shows the RTL hierarchy.
+module hierarchy_mark;
+
+  initial read_level_pkg::hierarchy = 1'b1;
+
+endmodule
+
+bind segment_ctrl hierarchy_mark mark ();
+
 module map_detector_gating_tb;
 
   import gate_record_pkg::*;
@@ -119,6 +208,8 @@ module map_detector_gating_tb;
   localparam real PCLK_NS = 4.0;
   localparam int READY_CYCLES = 40;
 
+  localparam logic [7:0] ADDR_LEVEL = 8'h00;
+  localparam logic [6:0] LEVEL_RESET = 7'h18;
   localparam logic [7:0] ADDR_ENABLE = 8'h08;
   localparam logic [7:0] ADDR_STATUS = 8'h0C;
 
@@ -484,6 +575,11 @@ module map_detector_gating_tb;
     pwdata = '0;
   endtask
 
+  task automatic write_level(input logic [6:0] level);
+    logic [31:0] ignored;
+    apb_access(1'b1, ADDR_LEVEL, 32'(level), ignored);
+  endtask
+
   task automatic write_enable(input logic [LANES-1:0] mask);
     logic [31:0] ignored;
     apb_access(1'b1, ADDR_ENABLE, 32'(mask), ignored);
@@ -515,6 +611,15 @@ module map_detector_gating_tb;
       mask[group * GROUP_LANES + off] = 1'b0;
     end
     return mask;
+  endfunction
+
+  // Pick a level offset that is not 0 and differs from the last one
+  function automatic logic [6:0] random_level(input logic [6:0] last);
+    logic [6:0] level;
+    do
+      level = 7'(random_word());
+    while (level == 7'd0 || level == last);
+    return level;
   endfunction
 
   // clocks and watchdog
@@ -556,6 +661,37 @@ module map_detector_gating_tb;
     say($sformatf("%0d clock gates probed", GATES));
   endtask
 
+  // Judge the read level checks
+  task automatic check_read_level();
+    longint checked_total;
+    longint changes_total;
+    if (!read_level_pkg::hierarchy) begin
+      say("read level not checked: the design has no lane_group instance");
+      return;
+    end
+    if (read_level_pkg::strays > 0)
+      fail($sformatf("%0d read level checks outside the known groups, or bound twice", read_level_pkg::strays));
+    checked_total = 0;
+    changes_total = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (!read_level_pkg::bound[group])
+        fail($sformatf("no read level check was bound into group %0d", group));
+      if (read_level_pkg::checked[group] < reads_checked * BEATS)
+        fail($sformatf("group %0d: read level checked in %0d cycles, expected at least %0d",
+                       group, read_level_pkg::checked[group], reads_checked * BEATS));
+      if (read_level_pkg::changes[group] == 0)
+        fail($sformatf("group %0d: group_read_level never changed between passes", group));
+      checked_total += read_level_pkg::checked[group];
+      changes_total += read_level_pkg::changes[group];
+      say($sformatf("group %0d: read level held in %0d cycles, %0d changes outside a pass",
+                    group, read_level_pkg::checked[group], read_level_pkg::changes[group]));
+    end
+    if (read_level_pkg::violations > 0)
+      fail($sformatf("group_read_level changed inside a read pass %0d times", read_level_pkg::violations));
+    say($sformatf("read level held in %0d cycles over %0d groups, %0d changes outside a pass",
+                  checked_total, GROUPS, changes_total));
+  endtask
+
   task automatic wait_ready();
     push_idle(READY_CYCLES);
     wait_stimulus();
@@ -571,6 +707,9 @@ module map_detector_gating_tb;
   task automatic run_gating();
     logic [LANES-1:0] first_mask;
     logic [LANES-1:0] second_mask;
+    logic [6:0] first_level;
+    logic [6:0] second_level;
+    logic [6:0] third_level;
 
     say("both resets from time 0");
     for (int n = 0; n < 10; n++)
@@ -588,13 +727,17 @@ module map_detector_gating_tb;
 
     first_mask = random_mask();
     second_mask = random_mask();
-    say($sformatf("half-rate segment on lanes %h", first_mask));
+    first_level = random_level(LEVEL_RESET);
+    second_level = random_level(first_level);
+    say($sformatf("half-rate segment on lanes %h, level offset %0d", first_mask, first_level));
+    write_level(first_level);
     write_enable(first_mask);
     wait_settled(first_mask);
     push_segment(1'b1);
     repeat (40) @(negedge clk);
 
-    say($sformatf("full-rate segment on lanes %h, back to back", second_mask));
+    say($sformatf("full-rate segment on lanes %h, level offset %0d, back to back", second_mask, second_level));
+    write_level(second_level);
     write_enable(second_mask);
     wait_settled(second_mask);
     if (cr_queue.size() < 8)
@@ -606,6 +749,15 @@ module map_detector_gating_tb;
       push_idle(3);
       push(1'b0, 1'b1, 1'b0);
     end
+
+    // Write the level again once the half-rate segment is read
+    while (read_from < 0)
+      @(negedge clk);
+    third_level = random_level(second_level);
+    say($sformatf("level offset %0d written while the half-rate segment is read", third_level));
+    write_level(third_level);
+    if (edge_count > read_to)
+      fail("the level write ended after the read pass of the half-rate segment");
     wait_reads();
     if (dropped != 4)
       fail($sformatf("%0d transfers were dropped, expected 4", dropped));
@@ -647,6 +799,7 @@ module map_detector_gating_tb;
       watchdog(20000.0);
     join_none
     run_gating();
+    check_read_level();
     say($sformatf("%0d edges judged (%0d idle), %0d transfers (%0d dropped), %0d read passes",
                   edge_count, idle_edges, transfers, dropped, reads_checked));
     say($sformatf("pulses: input %0d, forward %0d, backward %0d, decoder %0d, output %0d, entry %0d, write %0d, capture %0d",
