@@ -15,6 +15,12 @@ COLOURS = {
     "control": (140, 80, 170),
     "tap": (225, 225, 225),
     "other": (90, 90, 90),
+    "tree": (20, 20, 20),
+    "leaf_gate": (200, 60, 50),
+    "leaf_buffer": (140, 80, 170),
+    "gate_copy": (235, 150, 40),
+    "level_buffer": (49, 104, 189),
+    "register": (200, 200, 200),
 }
 
 
@@ -55,7 +61,7 @@ def main():
     rows = [[255] * (3 * width) for _ in range(height)]
 
     # Paint macros first and cells over them, each at least one pixel.
-    for kind, x0, y0, x1, y1 in sorted(boxes[1:], key=lambda box: box[0] != "sram"):
+    for kind, x0, y0, x1, y1 in sorted(boxes[1:], key=lambda box: (box[0] != "sram", box[0] != "register")):
         colour = COLOURS.get(kind, COLOURS["other"])
         left = int((x0 - die_x0) * scale)
         right = max(left + 1, int((x1 - die_x0) * scale))
