@@ -122,55 +122,45 @@ proc leaf_master {group} {
 
 # Build the H-tree below one region and return the input pins of its drivers
 # Each node sits at its region's centre and drives the four quarters through
-# two buffers, one for each half, which took 15 ps off the upper levels.
+# two buffers, one for each half, which took 15 ps off the upper levels. The
+# last level's node drives the leaves of its whole region: leaf gates of one
+# gate each, and leaf buffers for the rest. Over a quarter of that region a
+# leaf gate averaged 2.2 level buffers and a leaf buffer 2.1 sinks (run
+# cts-5).
 proc region_tree {items x0 y0 x1 y1 depth} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [clear_of_macros [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
-  if {$depth == [llength $::clock_level_masters]} {
-    set leaves {}
-    foreach group [icg_split $items 6 1000 $dbu] {
-      lassign [clear_of_macros {*}[group_centre $group]] gx gy
-      lappend leaves [clock_buffer [leaf_master $group] $gx $gy $group clk_leaf]
-    }
-    return $leaves
-  }
-
-  # Gather each leaf gate's level buffers over the last node's whole region
-  # A gate's level buffers spread over two or three leaf regions, where leaf
-  # gates of one region averaged 2.2 buffers. The copies stay at leaf depth,
-  # since the last node drives them beside its leaf buffers.
   set children {}
   if {$depth == [llength $::clock_level_masters] - 1} {
     set classes [dict create]
-    set free {}
     foreach item $items {
-      if {[lindex $item 3] eq ""} {
-        lappend free $item
-      } else {
-        dict lappend classes [lindex $item 3] $item
-      }
+      dict lappend classes [lindex $item 3] $item
     }
     dict for {gate members} $classes {
       foreach group [icg_split $members 6 1000 $dbu] {
         lassign [clear_of_macros {*}[group_centre $group]] gx gy
-        lappend children [leaf_gate $gate $gx $gy $group]
+        if {$gate eq ""} {
+          lappend children [clock_buffer [leaf_master $group] $gx $gy $group clk_leaf]
+        } else {
+          lappend children [leaf_gate $gate $gx $gy $group]
+        }
       }
     }
-    set items $free
-  }
-  set xm [expr {($x0 + $x1) / 2}]
-  set ym [expr {($y0 + $y1) / 2}]
-  foreach box [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]] {
-    lassign $box bx0 by0 bx1 by1
-    set inside {}
-    foreach item $items {
-      lassign $item iterm ix iy
-      if {$ix >= $bx0 && $ix < $bx1 && $iy >= $by0 && $iy < $by1} {
-        lappend inside $item
+  } else {
+    set xm [expr {($x0 + $x1) / 2}]
+    set ym [expr {($y0 + $y1) / 2}]
+    foreach box [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]] {
+      lassign $box bx0 by0 bx1 by1
+      set inside {}
+      foreach item $items {
+        lassign $item iterm ix iy
+        if {$ix >= $bx0 && $ix < $bx1 && $iy >= $by0 && $iy < $by1} {
+          lappend inside $item
+        }
       }
-    }
-    if {[llength $inside] > 0} {
-      lappend children {*}[region_tree $inside $bx0 $by0 $bx1 $by1 [expr {$depth + 1}]]
+      if {[llength $inside] > 0} {
+        lappend children {*}[region_tree $inside $bx0 $by0 $bx1 $by1 [expr {$depth + 1}]]
+      }
     }
   }
   set master [lindex $::clock_level_masters $depth]
@@ -365,11 +355,13 @@ foreach sink [concat $sinks $gated_sinks] {
   lappend bounded [list $iterm $x $y $gate]
 }
 
-# Build the H-tree: root and first two levels BUFx12f, third BUFx16f
+# Build the H-tree of BUFx12f at every level
 # BUFx24 has the larger intrinsic delay: on route-2's extracted wires,
 # BUFx12f at the root and the first two levels reached the sinks 22 ps sooner
 # (run route-2, Routed clock tree), and the ECO of run eco-1 confirmed it.
-set ::clock_level_masters {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Level 3 took BUFx16f until it drove the leaves of its whole region, where
+# BUFx12f came 2.6 ps sooner with a quarter less internal power (run cts-6).
+set ::clock_level_masters {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set roots [region_tree $bounded [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}] 0]
 lassign [lindex $roots 0] root_pin root_x root_y
 
