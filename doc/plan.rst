@@ -425,13 +425,14 @@ Trunk           2 BUFx12f                   north along the west edge from the
                                             ``clk`` pin, then east to the centre
 H-tree root     BUFx12f, two in parallel    the four quarters of the core
 Levels 1 and 2  BUFx12f, two a node         the four quarters of their region
-Level 3         BUFx16f, two a node         the leaves of their region
+Level 3         BUFx12f, two a node         the leaves of their region
 Leaf            ICGx5 copy of an engine,    at most 6 level buffers of its own
                 entry, write or capture     gate within the region of a level-3
                 gate                        node, at their centre
 Leaf            BUFx16f with an ICGx8DC     at most 6 port-register gate copies,
                 copy, else BUFx12f          free level buffers or SRAM level
-                                            buffers, at their centre
+                                            buffers within the region of a
+                                            level-3 node, at their centre
 Gate or level   ICGx5, ICGx8DC, BUFx4f or   at most 20 port registers (ICGx5
                 BUFx6f                      gate copy), 21 to 32 port registers
                                             (ICGx8DC copy), 16 registers within
@@ -512,9 +513,10 @@ group take their enables from registers one stage ahead inside the core, and
 they therefore move up to the leaves. Its registers hang on BUFx4f level
 buffers by the free registers' rule, and each leaf over those buffers is an
 ICGx5 copy of the gate with its enable and test enable, so a closed gate stops
-its whole subtree. The copies of one gate are formed over the region of a
-level-3 node, which holds 3.4 level buffers a copy against 2.2 over a leaf's
-region. The gates of the input and output port registers keep their copies
+its whole subtree. Every leaf, gate copy or buffer, is formed over the
+whole region of a level-3 node rather than a quarter of it, where a leaf gate
+drove 2.2 level buffers and a leaf buffer 2.1 sinks (run cts-5), and level 3
+is BUFx12f rather than BUFx16f (run cts-6). The gates of the input and output port registers keep their copies
 below the leaf buffers, because the input gate's enable comes from
 ``cr_valid`` at the pin, which has no cycle to spare, and so that both port
 register sets keep the cells and depth of release 1.0. The output gates stay
