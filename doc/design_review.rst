@@ -390,7 +390,9 @@ FF.
        from its own commit.
      - Clock-gate testbench read-level check (both seeds), bench saturation
        run, an exhaustive comparison of the two forms over every ``r``,
-       ``h`` and ``max(DA, DB)`` (run place-5)
+       ``h`` and ``max(DA, DB)`` (run place-5). The change was then
+       withdrawn for its power (run place-5), and the read-level check
+       stays as a check of the read level register.
    * - DR-33
      - low
      - The port-register rule would match a chain's first or last register

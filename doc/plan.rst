@@ -93,7 +93,6 @@ Quantity                       Bound            Bits
 ``D + g+``                     [-319, 190]      10
 step before ``sat8``           [-127, 318]      10
 ``DA + DB + g+``               [-447, 317]      10
-``-g+ - 2h - max(DA, DB)``     [-444, 319]      10
 ``L(d)``                       [-317, 445]      10
 ``x``                          [-445, 445]      10
 ``x`` plus rounding offset     [-445, 509]      10
@@ -203,7 +202,7 @@ Cycle  Stage                     Holds
 3      backward step             ``g+_k``, ``g-_k``, ``DA_(k-1)``, and ``DB_k``
                                  in the metric register
 4      L(d) stage 1              the smaller and the larger of ``DA_(k-1)``
-                                 and ``DB_k``, with ``g+_k``
+                                 and ``DB_k``, with the branch metrics
 5      L(d) stage 2              the two candidates of the first maximum
 6      L(d) stage 3              ``L(d_k)``
 7      decoder stage 1           magnitude and sign of ``L(d_k)`` and
@@ -279,8 +278,9 @@ transfers, is given in the interface specification, section Input transfers.
 Each accepted segment start takes a snapshot of the core's copy of the
 settings, and the backward pass carries the snapshot of the bank that it
 reads. The group's read level register holds that snapshot's level offset
-``h`` for the backward steps and the ``L(d)`` stages, and it is loaded only
-when a segment completes. The register map, UPDATE_PENDING and the sticky FRAMING_ERROR are in
+``h`` for the backward branch metrics, and it is loaded only when a segment
+completes, so it never changes while the group's read pipeline holds a
+symbol (the clock-gate testbench asserts this). The register map, UPDATE_PENDING and the sticky FRAMING_ERROR are in
 section APB registers, and the handshake that brings the settings to the core
 is in section Settings crossing. The rounds of that handshake run
 continuously, so after a reset of either side the core holds the registers'
@@ -637,23 +637,18 @@ stay as the step needs them. For example, registering ``r`` (7 bits) in place
 of ``g+`` and ``g-`` (18 bits) would save flops but put the branch-metric
 subtraction into the loop's cycle, which takes most of the loop's margin.
 
-The backward engine's first ``L(d)`` stage carries ``g+_k`` alone and not
-``g-_k``, because ``g- = -g+ - 2h`` with the level offset ``h`` of the pass
-(``2h`` zero-extended). The second stage then forms ``g- - max(DA, DB)`` as
-``-g+ - 2h - max(DA, DB)``, a three-operand sum of 10 bits. This takes 8
-flops off each dimension, 512 in all, at the same latency, because synthesis
-already shares the low bit of ``g+`` and ``g-`` (it is the low bit of ``r``
-plus ``h`` in both). Note that this is a rewrite as well as a relocation: the
-path from ``h`` to the second stage has two registers fewer, which is exact
-only because ``h`` holds through a pass. The read level register is loaded
-only when a segment completes, and at full rate the second stage of address
-15 is loaded at least 6 cycles before that, so both stages of one symbol see
-the same ``h``. The clock-gate testbench asserts that the read level register
-never changes while the group's read pipeline holds a symbol.
+Release 1.1 tried one such relocation and withdrew it. The backward
+engine's first ``L(d)`` stage carried ``g+_k`` alone, and the second stage
+formed ``g- - max(DA, DB)`` as ``-g+ - 2h - max(DA, DB)``, which is exact
+because the read level register holds ``h`` through a pass. It took 576
+flops off the design at the same latency, but the three-operand sum added
+about 180 cells to each backward engine, and at the tree stage the logic
+drew 1.67 mW more while the registers drew 1.08 mW less (run place-5). The
+backward engine therefore keeps both branch metrics in that stage.
 
-This change and the leaf gates reopen the RTL and the tree after the freeze
-of release 1.0, for the half-rate power margin (run power-levels-1). Release
-1.0 is rebuilt from its own commit.
+The leaf gates reopen the clock tree after the freeze of release 1.0, for
+the half-rate power margin (run power-levels-1). Release 1.0 is rebuilt from
+its own commit.
 
 Verification
 ------------

@@ -36,7 +36,6 @@ module backward_engine import map_pkg::*; (
     logic signed [METRIC_WIDTH-1:0] stored_metric;
     logic signed [BRANCH_WIDTH-1:0] sample_wide;
     logic signed [BRANCH_WIDTH-1:0] level_wide;
-    logic signed [LLR_WIDTH-1:0]    double_level;
     logic signed [BRANCH_WIDTH-1:0] branch_plus;
     logic signed [BRANCH_WIDTH-1:0] branch_minus;
     logic signed [METRIC_WIDTH-1:0] forward_metric;
@@ -45,6 +44,7 @@ module backward_engine import map_pkg::*; (
     logic signed [METRIC_WIDTH-1:0] low_metric;
     logic signed [METRIC_WIDTH-1:0] high_metric;
     logic signed [BRANCH_WIDTH-1:0] plus_delayed;
+    logic signed [BRANCH_WIDTH-1:0] minus_delayed;
     logic signed [LLR_WIDTH-1:0]    through_plus;
     logic signed [LLR_WIDTH-1:0]    through_minus;
     logic signed [LLR_WIDTH-1:0]    transition;
@@ -56,7 +56,6 @@ module backward_engine import map_pkg::*; (
     // Precompute branch metrics
     assign sample_wide = BRANCH_WIDTH'(sample);
     assign level_wide = BRANCH_WIDTH'(level);
-    assign double_level = LLR_WIDTH'({level, 1'b0});
 
     // Advance the metric and the branch metrics together
     // The metric lags by one symbol, so it holds DB(k) next to the metrics of symbol k.
@@ -79,15 +78,14 @@ module backward_engine import map_pkg::*; (
       low_metric <= (forward_metric < backward_metric) ? forward_metric : backward_metric;
       high_metric <= (forward_metric < backward_metric) ? backward_metric : forward_metric;
       plus_delayed <= branch_plus;
+      minus_delayed <= branch_minus;
     end
 
     // Form both candidates less the larger metric
     // Subtracting max(DA, DB) inside the first maximum turns DA + DB + g+ into min(DA, DB) + g+.
-    // Rebuild g- as -g+ - 2h rather than carrying it, so the level must not change between the branch stage and this one.
-    // The read level is loaded only when a segment completes, after the previous pass has left this stage.
     always_ff @(posedge engine_clk) begin
       through_plus <= LLR_WIDTH'(plus_delayed) + LLR_WIDTH'(low_metric);
-      through_minus <= -LLR_WIDTH'(plus_delayed) - double_level - LLR_WIDTH'(high_metric);
+      through_minus <= LLR_WIDTH'(minus_delayed) - LLR_WIDTH'(high_metric);
     end
 
     // Select the transition LLR
