@@ -147,14 +147,104 @@ SIGNOFF_CONFIG = signoff/map_detector.toml
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 .PHONY: ci check-function check-early check-floorplan check-floorplan-selftest
 
+# CI placement
+# CI places globally in a flow variant of its own (ci), with a stamp of its
+# own, so that its database is never taken for the result of make place. The
+# floorplan is the base variant's, copied in. Scan chains are stitched at the
+# end of global placement, so the database and its netlist hold them.
+CI_VARIANT = ci
+CI_RESULTS = $(FLOW_WORK)/results/asap7/map_detector/$(CI_VARIANT)
+CI_REPORTS = $(FLOW_WORK)/reports/asap7/map_detector/$(CI_VARIANT)
+CI_LOGS = $(FLOW_WORK)/logs/asap7/map_detector/$(CI_VARIANT)
+CI_ODB = $(CI_RESULTS)/3_3_place_gp.odb
+CI_LEGAL_ODB = $(CI_RESULTS)/3_3_place_gp_legal.odb
+CI_NETLIST = $(CI_RESULTS)/3_3_place_gp.v
+CI_CHECKS = build/checks/ci
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+INPUTS_global_place = $(GLOBAL_PLACE_INPUTS)
+
+# CI threads
+# The flow, the function checks and the four-state RTL run share 15 cores.
+# The early check starts after the flow has ended and takes its share.
+CI_FLOW_CORES ?= 8
+CI_FUNCTION_JOBS ?= 6
+CI_EARLY_JOBS ?= 8
+CI_MACRO_JOBS ?= 2
+CI_PARTS = check-function ci-fourstate-rtl ci-early ci-floorplan ci-macros ci-fourstate ci-scan ci-shares
+.PHONY: $(filter ci-%,$(CI_PARTS))
+
+# Run every part to its end (-k), so that one log shows every failure
 ci:
-	$(MAKE) -j2 check-function place
-	$(MAKE) check-early check-floorplan check-own
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) NUM_CORES=$(CI_FLOW_CORES) \
+	  FUNCTION_JOBS=$(CI_FUNCTION_JOBS) $(CI_PARTS)
 	@echo "ci: every check passed"
 
+# Place globally from the base floorplan
+$(CI_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
+	rm -rf $(CI_RESULTS) $(CI_REPORTS) $(CI_LOGS)
+	mkdir -p $(CI_RESULTS)
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(CI_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(CI_VARIANT) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Write the globally placed netlist
+$(CI_NETLIST): $(CI_ODB)
+	PLACED_ODB=$< PLACED_NETLIST=$@.new \
+	  openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl > $(CI_LOGS)/3_3_netlist.log 2>&1
+	mv $@.new $@
+
+# Hold the constraints and taps of the CI database to the limits
+ci-early: $(CI_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) -j $(CI_EARLY_JOBS) --out build/signoff/early
+
+# Legalize a copy for the floorplan, macro and grid checks
+# Global placement leaves cells inside the SRAM halos until detailed placement
+# moves them into the cut rows, so the keep-out item of the check needs a
+# legal copy. A bare detailed_placement takes seconds here, and no stage
+# reads the copy. The supply pins of the cells that the flow added after the
+# floorplan are tied as the later stages tie them.
+$(CI_LEGAL_ODB): $(CI_ODB)
+	printf '%s\n' "read_db $<" detailed_placement "check_placement -verbose" global_connect "write_db $@.new" \
+	  | openroad -no_init -no_splash -exit /dev/stdin 2>&1 | tee $(CI_LOGS)/3_3_legalize.log
+	mv $@.new $@
+
+# Hold the CI database and the flow settings to the floorplan and scan targets
+ci-floorplan: $(CI_LEGAL_ODB)
+	mkdir -p $(CI_REPORTS)
+	FLOORPLAN_ODB=$(CI_RESULTS)/2_floorplan.odb PLACED_ODB=$(CI_LEGAL_ODB) FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CI_REPORTS)/check_floorplan.txt
+
+# Hold the SRAMs and the supplies of the CI database to the limits
+# --early judges no supply and no macro overlap, and the command's macro and
+# grid checks do, on the database that -D odb names.
+ci-macros: $(CI_LEGAL_ODB)
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D odb=$(CI_LEGAL_ODB) -j $(CI_MACRO_JOBS) \
+	  --out build/signoff/ci-macros
+
+# Simulate the RTL from unknown flops
+ci-fourstate-rtl:
+	mkdir -p $(CI_CHECKS)
+	$(PYTHON) scripts/fourstate_sim.py 2>&1 | tee $(CI_CHECKS)/fourstate_rtl.log
+
+# Simulate the globally placed netlist from unknown flops
+ci-fourstate: $(CI_NETLIST)
+	mkdir -p $(CI_CHECKS)
+	$(PYTHON) scripts/fourstate_sim.py --netlist $< 2>&1 | tee $(CI_CHECKS)/fourstate.log
+
+# Shift through every chain of the globally placed netlist
+ci-scan: $(CI_NETLIST)
+	mkdir -p $(CI_CHECKS)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --work $(CI_CHECKS)/scan 2>&1 | tee $(CI_CHECKS)/scan.log
+
+# Count gated flops and SLVT cells before the resizer
+ci-shares: $(CI_NETLIST)
+	mkdir -p $(CI_CHECKS)
+	$(PYTHON) scripts/check_shares.py --netlist $< --work $(CI_CHECKS)/shares 2>&1 | tee $(CI_CHECKS)/shares.log
+
 # Run the bench, coverage and mutants on the RTL
+FUNCTION_JOBS ?= 6
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
 
 # Hold the placed design's constraints and taps to the limits
 check-early: $(PLACED_ODB)

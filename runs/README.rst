@@ -177,6 +177,61 @@ is judged from the clock tree on. Overflow is that of the global route
      - 123,226 placed (sign-off)
      - 56.1%
      - release-1.0.rst
+   * - power-levels-1
+     - f309ce6
+     - clock power of release 1.0's final netlist by tree level (analysis, no flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 123,226 (release 1.0)
+     - -
+     - power-levels-1.rst
+   * - cts-5
+     - f309ce6
+     - clock tree and repair, gates at the leaves, on release 1.0's placement (commit bf0c9f6)
+     - 0.1 (worst slack)
+     - 0
+     - +28.8 SS, +6.4 FF
+     - not run
+     - not run
+     - 15,489 flops, 5,561 hold buffers
+     - 55%
+     - cts-5.rst
+   * - cts-6
+     - f309ce6
+     - clock tree and repair, leaves over each level-3 region, level 3 on BUFx12f (commit b323df0)
+     - -0.6
+     - -1.3
+     - +28.7 SS, +5.7 FF
+     - not run
+     - not run
+     - 15,489 flops, 5,571 hold buffers
+     - 55%
+     - cts-6.rst
+   * - place-5
+     - bf0c9f6
+     - detailed placement and tree stage of the backward engine's register relocation, withdrawn
+     - 43.8 (worst slack, placement)
+     - 0
+     - +29.0 SS, +1.0 FF (tree stage)
+     - 0
+     - not run
+     - 119,468
+     - 55.1%
+     - place-5.rst
+   * - ci-1
+     - f309ce6
+     - CI through global placement, timed in clean clones, with two bad-input runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-1.rst
 
 ``signoff.csv`` holds the sign-off figures of run eco-1. The command wrote
 it (``signoff run --record``), and its record check compares later runs with

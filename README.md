@@ -10,6 +10,69 @@ over APB on an asynchronous 250 MHz clock.
 
 ![Routed layout](runs/release-1.0.png)
 
+Release 1.0, commit 2564099, is the signed-off design (section Release 1.0
+below). The main line carries the work of release 1.1, which is not signed
+off yet: a clock tree whose gates sit at the tree's leaves, for the half-rate
+power margin. Its RTL is release 1.0's.
+
+## Release 1.1 in progress
+
+Release 1.1 recovers clock power so that the half-rate figure has margin.
+Its own targets are half-rate standard-cell power at most 55% of full load
+and full load at most 90 mW at TT, with idle still at most 15%, and every
+target of the specification met as in release 1.0, with the same outline
+and testbench.
+
+Every gate whose enable is a register one stage ahead inside the core (the
+forward engine, backward engine and decode gates of each lane, and the
+entry, write and capture gates of each group) now sits at the leaves of the
+tree, over BUFx4f level buffers, so that a closed gate stops its whole
+subtree. Before, 743 gate copies hung below the leaf buffers, and their clock
+pins toggled in every cycle whether the gate was open or not: the leaves took
+4.5 of the 8.5 mW that the clock tree drew in idle (run power-levels-1). Only
+the input and output port-register gates keep copies below leaf buffers. The
+plan gives the tree in section Clock tree, and its review is in the design
+review, section Leaf gate and relocation review.
+
+| Target | Limit | Release 1.0 (run release-1.0, routed) | Release 1.1 so far |
+|---|---|---|---|
+| Half-rate standard-cell power | at most 58% (this job: 55%) of full load | 57.8% | 55.4%, estimate at the tree stage (run cts-6), where release 1.0's tree gave 58.0% |
+| Full-load standard-cell power at TT | reported (this job: at most 90 mW) | 94.51 mW | 92.59 mW, estimate at the tree stage (run cts-6), where release 1.0's tree gave 94.47 mW |
+| Idle standard-cell power | at most 15% of full load | 11.8% | 7.8%, estimate at the tree stage (run cts-6) |
+| Core clock insertion at SS | at most 350 ps | 331.8 ps | 420.5 ps at the tree stage's M5 estimate, against 418.2 ps for release 1.0's tree there (run cts-6); not yet routed |
+| Core clock skew at SS | at most 80 ps | 55.3 ps | 69.8 ps at the same estimate, against 64.6 ps (run cts-6) |
+| Port registers about their mean | within 44.45 ps | 38.1 ps | 41.9 ps at the same estimate, against 44.7 ps (run cts-6) |
+| Flops behind clock gates | at least 92% | 94.62% | 94.62% of 15,489 on the tree stage's netlist (run cts-5) |
+| Setup and hold | no violation | met | after the tree stage's repair: setup -0.6 ps at SS, hold +5.7 ps at FF (run cts-6); not yet routed |
+
+Every release 1.1 figure is an estimate on placement parasitics at the tree
+stage. On release 1.0 the same estimate lay within 0.2 points of the routed
+half-rate ratio and 0.4 points of the idle ratio (run cts-5). Throughput,
+latency, outline, SLVT share and IR drop are not measured on release 1.1 yet;
+the RTL and placement are those of release 1.0.
+
+Closed so far: the breakdown of the clock power by tree level (run
+power-levels-1, `make clock-power-levels`), the tree change and its review,
+and the ECO stage's four known faults (a setup miss now repairs setup, design
+repair takes the global route's slew margin and long-wire split, a refused
+rename stops the step, and nets that repair changes are timed on estimated
+rather than absent parasitics). Open: the route, the ECO, the sign-off and
+the release run of release 1.1, and both of this job's power targets, which
+the tree stage's estimate misses by 0.4 points and 2.6 mW after three
+attempts (runs cts-5, cts-6 and place-5; the relocation of run place-5 was
+withdrawn because it raised the power). In idle the 704 free registers still
+draw 1.8 mW with their level buffers, and they are the next cause to remove.
+
+## Release 1.0
+
+Release 1.0 is commit 2564099. It stays buildable from that commit:
+
+```
+git checkout 2564099 && make signoff
+```
+
+which took 6 h 44 min from an empty `build/` on 15 cores (run release-1.0).
+
 `make signoff` at release 1.0, commit 2564099, in a fresh clone with an
 empty `build/`, ended **SIGNOFF PASS** (28 groups passed, and the lock comparison not
 applicable in the clone, as in CI; run release-1.0, runs/release-1.0.rst). It rebuilt every result from the committed files, and
@@ -26,12 +89,11 @@ the own bench, against 70%) cannot be met by this command (see Sign-off);
 every other group passed. The three acceptances of the hand-off stay open
 until their owners give them.
 
-The RTL is frozen at commit f309ce6, the last change to `rtl/`. The core
-outline of 265.68 um square in a 270 um die (72,900 um2) comes from its
-synthesised netlist at 54% starting utilization. Changes after the freeze are
-made in the flow or by ECO.
+Release 1.0's RTL is that of commit f309ce6, which release 1.1 keeps. The
+core outline of 265.68 um square in a 270 um die (72,900 um2) comes from its
+synthesised netlist at 54% starting utilization.
 
-## Targets and measured results
+### Targets and measured results
 
 Every figure is from run release-1.0: `make signoff` at commit 2564099 from
 an empty `build/` (runs/release-1.0.rst).
@@ -55,7 +117,7 @@ an empty `build/` (runs/release-1.0.rst).
 | Static IR drop | at most 2% per rail | 1.16% (8.1 mV), within the limit on both rails | sign-off ir |
 | Power at TT, workload | reported | 159.2 mW, of which 74.3 mW in the SRAMs' Liberty (estimate) | sign-off power |
 
-## Size
+### Size
 
 The requirements' figure of about 48,000 cells was an estimate made before
 any synthesis. The first synthesis of the 32-lane design at 889 ps gave
@@ -72,7 +134,7 @@ APB registers for the rest. The specification's planned size is twice that
 estimate, 230,000 cells, since synthesis settings alone move the count by
 half.
 
-## Sign-off
+### Sign-off
 
 `signoff run signoff/map_detector.toml -j 6`, from `make signoff` at commit
 2564099 from an empty `build/` on the ECO stage's database and GDS (run
@@ -113,7 +175,7 @@ mutants and 20 of 20 control mutants caught). By the design's own testbench
 alone, which is what binds at a release, 65% of the control mutants are
 caught, under the bar of 70%.
 
-## Own checks
+### Own checks
 
 The command does not measure the figures below, so the project's own scripts
 do. Each reports as it runs, and each has a selftest target that shows it
@@ -130,7 +192,7 @@ release-1.0).
 | Trunk and upper clock levels on their rule, M6 and M7 | every net on `clock_trunk`, at least 90% of its wire on M6 and M7 | fail, 1 of 44 nets at 87% (`clk_node2_196_net`, 33.1 um), 97.7% of all their wire | `make check-clock-wires` |
 | Utilization, pin order and sides | 54% start, plan's pin order | pass on the final database | `make check-floorplan-final` |
 
-## Hand-off views
+### Hand-off views
 
 `make views` writes the views into `build/views/` from the final database
 (the ECO stage's `6_final.odb` with its SPEF and GDS), and none is committed.
@@ -156,7 +218,7 @@ chip integration and the two neighbours.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants on the RTL, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own netlist checks |
+| `make ci` | The test command. Bench, coverage and mutants on the RTL and a four-state simulation of the RTL run beside the flow through global placement, in a flow variant of its own (`ci`). Then `signoff run --early` on the globally placed database, the floorplan and scan check and the command's macro and grid checks on a legalized copy of it, and the four-state, scan-shift and share checks on its netlist run side by side. Every part runs to its end, and the command fails if any part failed |
 | `make signoff` | Rebuilds every result from the committed files through the ECO stage to its GDS, runs `signoff run signoff/map_detector.toml` and every own check side by side, and fails if any of them failed |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | The flow stage by stage into `build/flow/`, each redone when the content of its inputs changes. `make cts` also reports the clock tree |
 | `make views` | Writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) into `build/views/` from the final database |
@@ -165,6 +227,7 @@ chip integration and the two neighbours.
 | `make power-doc POWER_RUN=...`, `pins-doc VIEWS_RUN=...`, `port-timing VIEWS_RUN=...` | Write `doc/power.rst`, `doc/pins.rst` and `doc/port_timing.rst` from the final database |
 | `make check-own` | The own checks on the latest netlist: four-state reset simulation, scan shift through every chain, gated-flop and SLVT shares |
 | `make check-power` | Idle and half-rate standard-cell power against full load, on the final netlist with its SPEF |
+| `make clock-power-levels` | The clock power of the netlist that `make check-power` measured, by tree level, with the wire and pin capacitance of each (run power-levels-1) |
 | `make eco` | The ECO stage on the routed database: extraction, and where the extracted wires miss, design and hold repair with incremental global and detailed route; then the final report and GDS, into `build/flow/results/asap7/map_detector/eco/` |
 | `make check-clock-final`, `check-clock-wires`, `check-floorplan-final` | Clock insertion and skew on the routed tree, the trunk's rule and layers in the final DEF, and the floorplan, pin and utilization targets on the final database |
 | `make check-own-selftest`, `check-power-selftest`, `check-clock-selftest`, `check-clock-wires-selftest`, `check-floorplan-selftest` | Each own check on a bad input, which it must fail |
@@ -181,12 +244,14 @@ the views and their check beside them.
 The tools are those of the machine: the installed `signoff` command, which is
 the project's sign-off and which the project needs, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
 platform, Yosys with its built-in slang frontend, Verilator, Icarus Verilog
-and OpenROAD. `.ci/run` installs the Debian packages that CI needs and runs
-`make ci`. In a clean clone of commit 3e1036c, with an empty HOME and
-CI=true, `.ci/run` passed in 50 minutes 42 seconds on 15 cores, against the
-requirements' aim of 20 minutes; the project's CI passed on commit 2564099
-in 3,799 s. Most of it is the placement run and the mutants. `.ci/run` was
-not run again locally after 3e1036c.
+and OpenROAD. `.ci/run` updates the package lists, installs the Debian
+packages that CI needs and runs `make ci`. In a clean clone with an empty HOME
+and CI=true, on 15 cores shared with other runs, it passed in 37 min 24 s
+(run ci-1), against 66 min 13 s when CI ran the whole placement stage. That
+is over the requirements' aim of 20 minutes, by 17 minutes. Synthesis,
+floorplan and global placement take 29 minutes one after another, and the
+scan shift simulation 8 more once the chains are stitched, so the flow alone
+is 9 minutes over the aim.
 
 `build/` holds every result and is not committed. Remove it to start from
 nothing.
