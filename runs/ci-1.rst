@@ -175,3 +175,22 @@ The SLVT share in CI is now taken before the resizer, the only step that uses
 SLVT cells, so it reads 0.00%. The bar binds on the final netlist in ``make
 signoff``. A whole ``.ci/run`` with the macro and grid part was run once more
 in a clean clone (see the end of this record).
+
+Final run
+---------
+
+``bash .ci/run`` in a clean clone of commit 1fc3ad3, with CI=true, an empty
+HOME and the locked files beside the clone, passed in 32 min 15 s, with the
+release 1.1 global route running beside it. Its parts: function checks 6 min
+21 s (lock, design, bench, coverage and mutants all PASS), synthesis 7 min
+58 s (Yosys step), floorplan 2 min 24 s (first step), global placement 10 min
+20 s (``3_3``), then side by side ``--early`` 2 min 29 s, the floorplan check
+7 s, macros and grid 1 min 54 s, the four-state netlist simulation 2 min 38
+s and the scan shift 7 min 9 s::
+
+    07:39:15 FLOORPLAN CHECK PASS
+    07:39:34 SHARES PASS (gated 94.62% of 15489 flops, SLVT 0.00% of 112737 cells; 31 s)
+    07:41:03 PASS  macros       7 of 7 items passed, 114 s
+    07:41:30 PASS  sdc          21 of 21 items passed, 149 s
+    07:46:12 SCAN PASS (17 chains shifted; 429 s)
+    07:46:12 ci: every check passed

@@ -246,9 +246,10 @@ the project's sign-off and which the project needs, OpenROAD-flow-scripts in `$F
 platform, Yosys with its built-in slang frontend, Verilator, Icarus Verilog
 and OpenROAD. `.ci/run` updates the package lists, installs the Debian
 packages that CI needs and runs `make ci`. In a clean clone with an empty HOME
-and CI=true, on 15 cores shared with other runs, it passed in 37 min 24 s
-(run ci-1), against 66 min 13 s when CI ran the whole placement stage. That
-is over the requirements' aim of 20 minutes, by 17 minutes. Synthesis,
+and CI=true, on 15 cores shared with other runs, it passed in 32 min 15 s at
+commit 1fc3ad3 and in 37 min 24 s at the first timing (run ci-1), against 66
+min 13 s when CI ran the whole placement stage. That is over the
+requirements' aim of 20 minutes, by 12 to 17 minutes. Synthesis,
 floorplan and global placement take 29 minutes one after another, and the
 scan shift simulation 8 more once the chains are stitched, so the flow alone
 is 9 minutes over the aim.
