@@ -421,6 +421,14 @@ FF.
        gates' reason and defines the read level register.
      - This page and the plan
 
+Outcome at the tree stage and global route (runs cts-5, cts-6, place-5 and
+route-4): the tree script found 64 port-register gates and 108 leaf gates
+(DR-33), ``make check-shares`` counted 94.62% of 15,489 flops behind a gate
+through the level buffers (DR-31), every sink stayed eight cells from the
+port, and the global route had no overflow and +7.4 ps of setup slack. The
+relocation of DR-32 was withdrawn for its power, and the read-level check
+passed in both seeds of the clock-gate testbench.
+
 Checked without a fault
 -----------------------
 
