@@ -51,3 +51,71 @@ The leaf gates' nets to their level buffers are buffer-to-buffer nets, so the
 router keeps them on M6 and M7 with the other upper clock nets. Against
 release 1.0's global route, M6 usage rose from 8.20% to 8.64% and M7 from
 1.57% to 1.91%.
+
+Detailed route
+--------------
+
+Detailed route on 12 threads ended with no violation after 1 h 21 min 50 s,
+at 40.6 GB (release 1.0: 1 h 46 min 34 s, 41.1 GB)::
+
+    [INFO DRT-0199]   Number of violations = 33124.
+    [INFO DRT-0199]   Number of violations = 3757.
+    [INFO DRT-0199]   Number of violations = 2006.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Extracted timing
+----------------
+
+The ECO stage's extraction session (``flow/eco.tcl``, ``ECO_STEP=extract``)
+ran on the routed database into a scratch folder, and its repair session was
+stopped after its first report, so no ECO was made. ``make
+check-clock-final``'s script ran on that database with the extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - Release 1.0 (run release-1.0; timing before its ECO, tree final)
+     - Release 1.1 before its ECO (this run)
+   * - Setup at SS
+     - +27.0 ps
+     - +31.0 ps
+   * - Hold at SS and FF
+     - +25.9 ps at SS, -2.9 ps at FF (TNS -5.3 ps)
+     - +23.6 ps at SS, -3.1 ps at FF (TNS -4.1 ps)
+   * - Insertion at SS
+     - 276.5 to 331.8 ps (final)
+     - 273.5 to 332.6 ps
+   * - Skew at SS
+     - 55.3 ps (final)
+     - 59.1 ps
+   * - Gated against free, mean
+     - 4.9 ps (final)
+     - 11.0 ps
+   * - Port registers about their mean
+     - 38.1 ps (final)
+     - 34.3 ps
+
+::
+
+    clk: 15368 sinks (8 SRAM), insertion min 273.5 mean 316.3 max 332.6 ps, skew 59.1 ps
+    clk port registers: 1105, min 276.6 mean 310.9 max 325.7 ps, worst 34.3 ps from the mean, 0 over 44.45 ps
+    CLOCK CHECK PASS (clk insertion 332.6 ps within 350, skew 59.1 ps within 80)
+    eco before repair: fast hold worst slack -3.1 ps, TNS -4.1 ps
+    eco: repairing fast hold
+
+The latest sink is a capture register below a capture gate's leaf copy, 0.8
+ps later than release 1.0's latest sink, with 17.4 ps of margin to 350 ps.
+The fast-corner hold miss is for the ECO stage, as in release 1.0.
+
+Not run: the ECO stage, the final extraction and GDS, the sign-off and the
+own final checks on this database.
+
+.. image:: route-4.png
+
+Clock tree cells of the routed database: SRAMs grey, registers light grey,
+upper tree black, leaf gates red, leaf buffers purple, port-register gate
+copies orange, level buffers blue.
