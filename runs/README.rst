@@ -232,6 +232,17 @@ is judged from the clock tree on. Overflow is that of the global route
      - -
      - -
      - ci-1.rst
+   * - route-4
+     - f309ce6
+     - global and detailed route of release 1.1's tree (commit 1fc3ad3), extracted before the ECO
+     - 31.0 (worst slack, extracted)
+     - 0
+     - -3.1 FF (extracted, for the ECO)
+     - 0
+     - 0 (router)
+     - 15,489 flops
+     - 55%
+     - route-4.rst
 
 ``signoff.csv`` holds the sign-off figures of run eco-1. The command wrote
 it (``signoff run --record``), and its record check compares later runs with

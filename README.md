@@ -39,14 +39,16 @@ review, section Leaf gate and relocation review.
 | Half-rate standard-cell power | at most 58% (this job: 55%) of full load | 57.8% | 55.4%, estimate at the tree stage (run cts-6), where release 1.0's tree gave 58.0% |
 | Full-load standard-cell power at TT | reported (this job: at most 90 mW) | 94.51 mW | 92.59 mW, estimate at the tree stage (run cts-6), where release 1.0's tree gave 94.47 mW |
 | Idle standard-cell power | at most 15% of full load | 11.8% | 7.8%, estimate at the tree stage (run cts-6) |
-| Core clock insertion at SS | at most 350 ps | 331.8 ps | 420.5 ps at the tree stage's M5 estimate, against 418.2 ps for release 1.0's tree there (run cts-6); not yet routed |
-| Core clock skew at SS | at most 80 ps | 55.3 ps | 69.8 ps at the same estimate, against 64.6 ps (run cts-6) |
-| Port registers about their mean | within 44.45 ps | 38.1 ps | 41.9 ps at the same estimate, against 44.7 ps (run cts-6) |
+| Core clock insertion at SS | at most 350 ps | 331.8 ps | 273.5 to 332.6 ps, routed and extracted before the ECO (run route-4) |
+| Core clock skew at SS | at most 80 ps | 55.3 ps | 59.1 ps, routed and extracted (run route-4) |
+| Port registers about their mean | within 44.45 ps | 38.1 ps | 34.3 ps at SS, routed and extracted (run route-4) |
 | Flops behind clock gates | at least 92% | 94.62% | 94.62% of 15,489 on the tree stage's netlist (run cts-5) |
-| Setup and hold | no violation | met | after the tree stage's repair: setup -0.6 ps at SS, hold +5.7 ps at FF (run cts-6); not yet routed |
+| Setup and hold | no violation | met | routed and extracted before the ECO: setup +31.0 ps at SS, hold -3.1 ps at FF, which the ECO stage repairs (run route-4) |
 
-Every release 1.1 figure is an estimate on placement parasitics at the tree
-stage. On release 1.0 the same estimate lay within 0.2 points of the routed
+The power figures of release 1.1 are estimates on placement parasitics at
+the tree stage, and its clock and timing figures come from the detailed route
+with extracted parasitics, before the ECO (run route-4: no routing violation,
+no global-route overflow). On release 1.0 the same estimate lay within 0.2 points of the routed
 half-rate ratio and 0.4 points of the idle ratio (run cts-5). Throughput,
 latency, outline, SLVT share and IR drop are not measured on release 1.1 yet;
 the RTL and placement are those of release 1.0.
@@ -56,8 +58,8 @@ power-levels-1, `make clock-power-levels`), the tree change and its review,
 and the ECO stage's four known faults (a setup miss now repairs setup, design
 repair takes the global route's slew margin and long-wire split, a refused
 rename stops the step, and nets that repair changes are timed on estimated
-rather than absent parasitics). Open: the route, the ECO, the sign-off and
-the release run of release 1.1, and both of this job's power targets, which
+rather than absent parasitics). Open: the ECO, the sign-off and the release
+run of release 1.1, and both of this job's power targets, which
 the tree stage's estimate misses by 0.4 points and 2.6 mW after three
 attempts (runs cts-5, cts-6 and place-5; the relocation of run place-5 was
 withdrawn because it raised the power). In idle the 704 free registers still
