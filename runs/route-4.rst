@@ -111,6 +111,64 @@ The latest sink is a capture register below a capture gate's leaf copy, 0.8
 ps later than release 1.0's latest sink, with 17.4 ps of margin to 350 ps.
 The fast-corner hold miss is for the ECO stage, as in release 1.0.
 
+Power before the ECO
+--------------------
+
+``make check-power`` on the netlist of the routed database with its
+extracted SPEF (``CHECK_NETLIST`` and ``POWER_SPEF`` on the scratch
+extraction), standard cells at TT, mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Clock tree
+     - Registers
+     - Logic
+     - Leakage
+     - Total
+     - Share of full load
+     - Tree stage estimate (run cts-6)
+     - Release 1.0 final
+   * - Full load
+     - 14.78
+     - 34.67
+     - 42.74
+     - 0.17
+     - 92.37
+     - 100%
+     - 92.59 mW
+     - 94.51 mW
+   * - Half rate
+     - 9.71
+     - 18.39
+     - 22.70
+     - 0.19
+     - 50.98
+     - 55.2%
+     - 55.4%
+     - 57.8%
+   * - Idle
+     - 4.32
+     - 1.18
+     - 1.10
+     - 0.25
+     - 6.85
+     - 7.4%
+     - 7.8%
+     - 11.8%
+
+::
+
+    power: idle standard-cell power 7.4% of full load, bar 15%: within
+    power: half_rate standard-cell power 55.2% of full load, bar 58%: within
+    POWER PASS (idle 7.4% of full load, half rate 55.2%; 1768 s)
+
+The tree stage's estimate lay 0.2 points above the routed half-rate ratio
+and 0.4 points above the idle ratio, as it did on release 1.0. The half-rate
+ratio is 0.2 points above this job's 55%, and full load 2.4 mW above its 90
+mW. The ECO's hold buffers will add a little to both.
+
 Not run: the ECO stage, the final extraction and GDS, the sign-off and the
 own final checks on this database.
 

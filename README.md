@@ -36,22 +36,22 @@ review, section Leaf gate and relocation review.
 
 | Target | Limit | Release 1.0 (run release-1.0, routed) | Release 1.1 so far |
 |---|---|---|---|
-| Half-rate standard-cell power | at most 58% (this job: 55%) of full load | 57.8% | 55.4%, estimate at the tree stage (run cts-6), where release 1.0's tree gave 58.0% |
-| Full-load standard-cell power at TT | reported (this job: at most 90 mW) | 94.51 mW | 92.59 mW, estimate at the tree stage (run cts-6), where release 1.0's tree gave 94.47 mW |
-| Idle standard-cell power | at most 15% of full load | 11.8% | 7.8%, estimate at the tree stage (run cts-6) |
+| Half-rate standard-cell power | at most 58% (this job: 55%) of full load | 57.8% | 55.2% on the routed netlist with extracted parasitics, before the ECO (run route-4); 55.4% estimated at the tree stage (run cts-6) |
+| Full-load standard-cell power at TT | reported (this job: at most 90 mW) | 94.51 mW | 92.37 mW routed, before the ECO (run route-4); 92.59 mW estimated at the tree stage (run cts-6) |
+| Idle standard-cell power | at most 15% of full load | 11.8% | 7.4% routed, before the ECO (run route-4); 7.8% estimated at the tree stage (run cts-6) |
 | Core clock insertion at SS | at most 350 ps | 331.8 ps | 273.5 to 332.6 ps, routed and extracted before the ECO (run route-4) |
 | Core clock skew at SS | at most 80 ps | 55.3 ps | 59.1 ps, routed and extracted (run route-4) |
 | Port registers about their mean | within 44.45 ps | 38.1 ps | 34.3 ps at SS, routed and extracted (run route-4) |
 | Flops behind clock gates | at least 92% | 94.62% | 94.62% of 15,489 on the tree stage's netlist (run cts-5) |
 | Setup and hold | no violation | met | routed and extracted before the ECO: setup +31.0 ps at SS, hold -3.1 ps at FF, which the ECO stage repairs (run route-4) |
 
-The power figures of release 1.1 are estimates on placement parasitics at
-the tree stage, and its clock and timing figures come from the detailed route
-with extracted parasitics, before the ECO (run route-4: no routing violation,
-no global-route overflow). On release 1.0 the same estimate lay within 0.2 points of the routed
-half-rate ratio and 0.4 points of the idle ratio (run cts-5). Throughput,
-latency, outline, SLVT share and IR drop are not measured on release 1.1 yet;
-the RTL and placement are those of release 1.0.
+Release 1.1's figures come from the detailed route with extracted
+parasitics, before the ECO stage (run route-4: no routing violation, no
+global-route overflow), and the tree stage's estimates beside them. The
+estimate lay 0.2 points above the routed half-rate ratio and 0.4 points above
+the idle ratio, on release 1.0 as on release 1.1 (runs cts-5 and route-4).
+Throughput, latency, outline, SLVT share and IR drop are not measured on
+release 1.1 yet, and its RTL and placement are those of release 1.0.
 
 Closed so far: the breakdown of the clock power by tree level (run
 power-levels-1, `make clock-power-levels`), the tree change and its review,
@@ -60,8 +60,7 @@ repair takes the global route's slew margin and long-wire split, a refused
 rename stops the step, and nets that repair changes are timed on estimated
 rather than absent parasitics). Open: the ECO, the sign-off and the release
 run of release 1.1, and both of this job's power targets, which
-the tree stage's estimate misses by 0.4 points and 2.6 mW after three
-attempts (runs cts-5, cts-6 and place-5; the relocation of run place-5 was
+the routed design misses by 0.2 points and 2.4 mW after three attempts (runs cts-5, cts-6 and place-5; the relocation of run place-5 was
 withdrawn because it raised the power). In idle the 704 free registers still
 draw 1.8 mW with their level buffers, and they are the next cause to remove.
 
