@@ -9,6 +9,34 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Lay anew the nets of pins that an earlier try could not reach
+# An earlier session of this step stopped with DRT-1231 on each pin listed in
+# ECO_REROUTE (mk/eco.mk). The wire of each pin's net is destroyed, so that
+# the router lays the net from its global-route guides, which the database
+# keeps for every net.
+if {[info exists ::env(ECO_REROUTE)] && [file exists $::env(ECO_REROUTE)]} {
+  set channel [open $::env(ECO_REROUTE)]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach pin $pins {
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: pin $pin to route again is not in the database"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+      error "eco: pin $pin has no net with global-route guides"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] routed again, for pin $pin"
+  }
+}
+
 # Route the changed nets in detail
 # Nets that keep their wires are read as routed and are not ripped up in the
 # first iterations, so only the changed nets are routed. A database that the

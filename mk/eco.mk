@@ -30,6 +30,33 @@ ECO_SESSION = $(ECO_ORFS) \
   ECO_NAMED_ODB=$(ECO_RESULTS)/5_4_eco_named.odb ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef \
   ECO_HOLD_GUARD_PS=$(ECO_HOLD_GUARD_PS) ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
 
+# Detailed route, tried again on a pin without access point
+# The ECO's detailed route can stop with DRT-1231 on a pin of a net that the
+# ECO neither changed nor moved, and whose wire it kept (run release-1.1, on
+# a scan-enable pin). Each such pin is then listed in ECO_REROUTE, whose
+# nets flow/eco_route.tcl lays anew from their guides in the next session.
+# The loop stops on any other failure, on a pin named twice, and after
+# ECO_ROUTE_MAX_TRIES sessions. Each failed session's log is kept beside the
+# last one.
+ECO_ROUTE_MAX_TRIES = 5
+ECO_REROUTE = $(ECO_RESULTS)/5_5_eco_reroute.txt
+define ECO_ROUTE_TRIES
+rm -f $(ECO_REROUTE); touch $(ECO_REROUTE); \
+	for try in $$(seq 1 $(ECO_ROUTE_MAX_TRIES)); do \
+	  if $(ECO_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_REROUTE=$(ECO_REROUTE) \
+	    RUN_LOG_NAME_STEM=5_5_eco_route run; then exit 0; fi; \
+	  cp $(ECO_LOGS)/5_5_eco_route.log $(ECO_LOGS)/5_5_eco_route_try$$try.log; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(ECO_LOGS)/5_5_eco_route.log > $(ECO_REROUTE).new; \
+	  if [ ! -s $(ECO_REROUTE).new ]; then echo "eco: detailed route failed (try $$try)"; exit 1; fi; \
+	  if grep -qxF -f $(ECO_REROUTE).new $(ECO_REROUTE); then \
+	    echo "eco: pin without access point again: $$(cat $(ECO_REROUTE).new)"; exit 1; fi; \
+	  cat $(ECO_REROUTE).new >> $(ECO_REROUTE); \
+	  echo "eco: try $$try stopped on a pin without access point: $$(cat $(ECO_REROUTE).new)"; \
+	done; \
+	echo "eco: detailed route failed after $(ECO_ROUTE_MAX_TRIES) tries"; exit 1
+endef
+
 .PHONY: eco
 
 eco: $(ECO_RESULTS)/6_final.gds
@@ -42,7 +69,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ECO_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco run
-	$(ECO_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	$(ECO_ROUTE_TRIES)
 	mkdir -p $(ECO_REPORTS)
 	grep -hE "^eco( before repair| after repair| after route)?:" $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_5_eco_route.log \
 	  | tee $(ECO_REPORTS)/eco_summary.txt
