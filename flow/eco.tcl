@@ -122,15 +122,17 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Estimate the changed nets from their placement
-# Reading a SPEF sets no parasitics source, so the resizer timed every net
-# that it made or changed on wire load models (EST-0027). With placement as
-# the source it estimates those nets on Steiner trees and keeps the extracted
-# values of every other net. estimate_parasitics is not used, because it
-# replaces the extracted values of all nets. Global routing as the source
-# stops design repair on a routed database with RSZ-0074 (a net whose routes
-# reach one of its two loads), even after a fresh global route.
-est::set_parasitics_src placement
+# Time the changed nets without wires
+# Reading a SPEF sets no parasitics source, so the resizer times each net that
+# it touches on its pins alone (EST-0027), which makes it faster than routed
+# and its hold slack lower: repair then errs on the safe side for hold. With
+# placement as the source (tried in release 1.1's first ECO, run eco-2) every
+# touched net, even one that repair tried and put back, took a Steiner
+# estimate that lay about half above its extracted capacitance (a bank's
+# chip-enable QN net: 16.9 fF against 11.1 fF). Hold then read better than
+# routed, a chip-enable pin was left 3.1 ps short at FF after the route, and
+# with the untouched nets read back from the SPEF the repaired design stood
+# at -11.8 ps, which further passes could not see. So no source is set.
 
 # Buffer each scan output that its chain's last flop drives directly
 # The chains are stitched after the flow buffers its ports, so that flop can
@@ -159,7 +161,65 @@ global_connect
 log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN)
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -sequence $::env(ECO_SETUP_MOVES) -verbose
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+
+# Time the nets that repair left unchanged on their extracted wires again
+# Repair drops the parasitics of every net that it touches, even one whose
+# pins it puts back as they were, and such a net then reads faster than it is.
+# So the extracted parasitics of every net whose pins are unchanged are read
+# back, only the new and changed nets stay without wires, and hold is repaired
+# again until it meets the margin on that view.
+proc changed_nets {block pins_before} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc worst_hold {} {
+  set worst 1
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+  }
+  return $worst
+}
+set margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
+set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
+for {set pass 1} {1} {incr pass} {
+  set changed [changed_nets $block $pins_before]
+  set channel [open $kept_spef.nets w]
+  puts $channel [join $changed "\n"]
+  close $channel
+  puts [exec python3 [file join [file dirname $::env(RUN_SCRIPT)] spef_keep.py] \
+    $::env(ECO_SPEF) $kept_spef.nets $kept_spef]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $kept_spef
+  }
+  set worst [worst_hold]
+  puts [format "eco: hold pass %d, %d nets changed, worst hold slack %.1f ps with the others extracted" \
+    $pass [llength $changed] [expr {$worst * 1e12}]]
+  if {$worst >= $margin - 1e-12} {
+    break
+  }
+  if {$pass == 4} {
+    if {$worst < $guard} {
+      error "eco: hold still misses after $pass passes"
+    }
+    break
+  }
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+}
+file delete $kept_spef $kept_spef.nets
 
 # Legalise only new and resized cells
 # Every other cell is locked, so that its wires stay valid.

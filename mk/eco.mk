@@ -10,7 +10,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/map_detector/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/map_detector/$(ECO_VARIANT)
 ECO_THREADS ?= 12
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef sdc)
-INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/rename_bracketed.tcl flow/wide_wire_rects.awk
+INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/rename_bracketed.tcl flow/wide_wire_rects.awk \
+  flow/spef_keep.py
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -21,6 +22,10 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # The stage repairs when a corner's hold slack is under this guard, or on
 # any other miss (flow/eco.tcl).
 ECO_HOLD_GUARD_PS = 2
+# Hold repair aims at the hold uncertainty (8 ps) plus what release 1.0's ECO
+# lost between its repair view and the routed, extracted database (+10 ps
+# aimed, +2.0 ps routed), so that the hold uncertainty's worth stays at FF.
+ECO_HOLD_MARGIN_PS = 16
 # Setup repair on the routed database only resizes cells and swaps their
 # threshold voltage. Its other moves trace nets through the global routes,
 # and on a routed database they stopped the repair with RSZ-0074.
@@ -28,7 +33,8 @@ ECO_SETUP_MOVES = vt_swap,sizeup
 ECO_SESSION = $(ECO_ORFS) \
   ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc \
   ECO_NAMED_ODB=$(ECO_RESULTS)/5_4_eco_named.odb ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef \
-  ECO_HOLD_GUARD_PS=$(ECO_HOLD_GUARD_PS) ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
+  ECO_HOLD_GUARD_PS=$(ECO_HOLD_GUARD_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+  ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
 
 # Detailed route, tried again on a pin without access point
 # The ECO's detailed route can stop with DRT-1231 on a pin of a net that the
