@@ -243,6 +243,17 @@ is judged from the clock tree on. Overflow is that of the global route
      - 15,489 flops
      - 55%
      - route-4.rst
+   * - eco-2
+     - f309ce6
+     - first ECO of release 1.1 (commit 162fa5a): detailed route stopped on a pin without access point, then routed; hold left short at FF
+     - 30.9 (worst slack, extracted)
+     - 0
+     - -3.1 FF (extracted, after the ECO)
+     - 0
+     - 0 (router)
+     - 15,489 flops
+     - 55%
+     - eco-2.rst
 
 ``signoff.csv`` holds the sign-off figures of run eco-1. The command wrote
 it (``signoff run --record``), and its record check compares later runs with

@@ -55,10 +55,15 @@ release 1.1 yet, and its RTL and placement are those of release 1.0.
 
 Closed so far: the breakdown of the clock power by tree level (run
 power-levels-1, `make clock-power-levels`), the tree change and its review,
-and the ECO stage's four known faults (a setup miss now repairs setup, design
-repair takes the global route's slew margin and long-wire split, a refused
-rename stops the step, and nets that repair changes are timed on estimated
-rather than absent parasitics). Open: the ECO, the sign-off and the release
+and three of the ECO stage's four known faults (a setup miss now repairs
+setup, design repair takes the global route's slew margin and long-wire
+split, a refused rename stops the step). The fourth, nets that repair
+changes timed without wires, was tried with placement estimates and taken
+back: those estimates hid a hold miss at FF (run eco-2). Hold repair now
+reads every net whose pins it left unchanged back from the extracted SPEF
+after each pass and repairs again until hold meets 16 ps on that view, and a
+detailed route that stops on a pin without access point starts again with
+that pin's net laid anew (run eco-2). Open: the ECO, the sign-off and the release
 run of release 1.1, and both of this job's power targets, which
 the routed design misses by 0.2 points and 2.4 mW after three attempts (runs cts-5, cts-6 and place-5; the relocation of run place-5 was
 withdrawn because it raised the power). In idle the 704 free registers still
