@@ -103,9 +103,16 @@ in release 1.0, so that a touched net is timed on its pins alone, faster than
 routed, and hold errs on the safe side. After each pass the nets with
 unchanged pins are read back from the extracted SPEF and hold is repaired
 again, until it meets the margin on that view (four passes at most; the stage
-fails if hold is still under the 2 ps guard). The margin is 16 ps: the hold
+fails if hold is still under the 2 ps guard). A margin of 16 ps, the hold
 uncertainty of 8 ps plus the 8 ps that release 1.0's ECO lost between its
-repair view (+10 ps) and its routed database (+2.0 ps). This takes back the
+repair view (+10 ps) and its routed database (+2.0 ps), was tried first in
+the clean build of release 1.1: 6,143 endpoints stood under 16 ps on the
+extracted database against 415 under 10 ps, since the tree and global-route
+repairs had brought them all to the flow's 10 ps, and repair inserted 5,913
+hold buffers, mostly on scan inputs, in three passes (16.0 ps on the view,
+12,103 nets changed). That would have cost the power that the release is for,
+so the session was stopped before its route, and the margin is the flow's
+10 ps again (commit after fe61264). This takes back the
 placement estimates that the ECO took up for release 1.1 (README, ECO stage's
 known faults). A design repair or setup repair that changes nets now times
 them without wires again (EST-0027); both are checked once more on the

@@ -61,7 +61,7 @@ split, a refused rename stops the step). The fourth, nets that repair
 changes timed without wires, was tried with placement estimates and taken
 back: those estimates hid a hold miss at FF (run eco-2). Hold repair now
 reads every net whose pins it left unchanged back from the extracted SPEF
-after each pass and repairs again until hold meets 16 ps on that view, and a
+after each pass and repairs again until hold meets the flow's 10 ps margin on that view, and a
 detailed route that stops on a pin without access point starts again with
 that pin's net laid anew (run eco-2). Open: the ECO, the sign-off and the release
 run of release 1.1, and both of this job's power targets, which
