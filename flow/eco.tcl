@@ -122,17 +122,17 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Time the changed nets without wires
+# Time the changed nets without a parasitics source
 # Reading a SPEF sets no parasitics source, so the resizer times each net that
-# it touches on its pins alone (EST-0027), which makes it faster than routed
-# and its hold slack lower: repair then errs on the safe side for hold. With
-# placement as the source (tried in release 1.1's first ECO, run eco-2) every
-# touched net, even one that repair tried and put back, took a Steiner
-# estimate that lay about half above its extracted capacitance (a bank's
-# chip-enable QN net: 16.9 fF against 11.1 fF). Hold then read better than
-# routed, a chip-enable pin was left 3.1 ps short at FF after the route, and
-# with the untouched nets read back from the SPEF the repaired design stood
-# at -11.8 ps, which further passes could not see. So no source is set.
+# it touches without wires (EST-0027). Placement as the source was tried in
+# release 1.1's first ECO (run eco-2): every touched net, even one that repair
+# tried and put back, took a Steiner estimate that lay about half above its
+# extracted capacitance (a bank's chip-enable QN net: 16.9 fF against 11.1
+# fF), hold read better than routed, and a chip-enable pin was left 3.1 ps
+# short at FF after the route. Without a source, repair's own view was still
+# off: in release 1.1's clean build, hold stood at -17.2 ps once the untouched
+# nets were read back after the first pass, where repair had reached 10 ps.
+# The passes below correct that view, so no source is set.
 
 # Buffer each scan output that its chain's last flop drives directly
 # The chains are stitched after the flow buffers its ports, so that flop can
@@ -164,11 +164,11 @@ log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 
 # Time the nets that repair left unchanged on their extracted wires again
-# Repair drops the parasitics of every net that it touches, even one whose
-# pins it puts back as they were, and such a net then reads faster than it is.
-# So the extracted parasitics of every net whose pins are unchanged are read
-# back, only the new and changed nets stay without wires, and hold is repaired
-# again until it meets the margin on that view.
+# Repair loses the extracted parasitics of every net that it touches, even one
+# whose pins it puts back as they were, so its view of hold is not the
+# extracted one. After each pass, the extracted parasitics of every net whose
+# pins are unchanged are read back, only the new and changed nets stay without
+# them, and hold is repaired again until it meets the margin on that view.
 proc changed_nets {block pins_before} {
   set names {}
   foreach net [$block getNets] {
