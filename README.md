@@ -8,20 +8,21 @@ two 6-bit info-bit LLRs per useful symbol to the FEC, 28 useful symbols per
 cycle at 1.125 GHz. It is one flat level on ASAP7, with its settings written
 over APB on an asynchronous 250 MHz clock.
 
-![Routed layout](runs/release-1.0.png)
+![Routed layout](runs/release-1.1.png)
 
-Release 1.0, commit 2564099, is the signed-off design (section Release 1.0
-below). The main line carries the work of release 1.1, which is not signed
-off yet: a clock tree whose gates sit at the tree's leaves, for the half-rate
-power margin. Its RTL is release 1.0's.
+Release 1.1, commit 71bc6cd, is the signed-off design (section Release 1.1
+below): release 1.0's RTL with a clock tree whose gates sit at the tree's
+leaves, for half-rate and idle power. Release 1.0, commit 2564099, stays
+buildable from its commit (section Release 1.0).
 
-## Release 1.1 in progress
+## Release 1.1
 
-Release 1.1 recovers clock power so that the half-rate figure has margin.
-Its own targets are half-rate standard-cell power at most 55% of full load
-and full load at most 90 mW at TT, with idle still at most 15%, and every
-target of the specification met as in release 1.0, with the same outline
-and testbench.
+Release 1.1 is commit 71bc6cd. It recovers clock power so that the half-rate
+figure has margin. Its own targets were half-rate standard-cell power at most
+55% of full load and full load at most 90 mW at TT, with idle still at most
+15%, and every target of the specification met as in release 1.0, with the
+same outline and testbench. Its RTL, synthesis, floorplan and placement are
+release 1.0's; its clock tree and ECO stage are new.
 
 Every gate whose enable is a register one stage ahead inside the core (the
 forward engine, backward engine and decode gates of each lane, and the
@@ -34,40 +35,59 @@ the input and output port-register gates keep copies below leaf buffers. The
 plan gives the tree in section Clock tree, and its review is in the design
 review, section Leaf gate and relocation review.
 
-| Target | Limit | Release 1.0 (run release-1.0, routed) | Release 1.1 so far |
+`make signoff` in a fresh clone, started from an empty `build/`, ended
+**SIGNOFF PASS** (28 groups passed, and the lock comparison not applicable in
+the clone, as in CI) at 71bc6cd (run release-1.1, runs/release-1.1.rst). The clean
+build was started again three times at commits that changed only the ECO
+stage and documents, each time keeping every finished stage by its content stamp,
+and its floorplan, placement, tree and routed base databases are identical,
+byte for byte, to those of the working build (runs cts-6 and route-4).
+Every own check passed but `check-clock-wires` (7 of 44 upper clock nets under 90% on M6 and M7, laid by the base route; row `clock_wires` in `signoff/pending`), so make exited with status 2, as it did for release 1.0. `signoff run --release` on the same database ended SIGNOFF FAIL on the release bar on control mutants alone (13 of 20 caught by the own bench, against 70%), as in release 1.0 (section Sign-off under Release 1.0); every other group passed under the release bars.
+
+| Target | Limit | Release 1.0 (commit 2564099, run release-1.0) | Release 1.1 (commit 71bc6cd, run release-1.1) |
 |---|---|---|---|
-| Half-rate standard-cell power | at most 58% (this job: 55%) of full load | 57.8% | 55.2% on the routed netlist with extracted parasitics, before the ECO (run route-4); 55.4% estimated at the tree stage (run cts-6) |
-| Full-load standard-cell power at TT | reported (this job: at most 90 mW) | 94.51 mW | 92.37 mW routed, before the ECO (run route-4); 92.59 mW estimated at the tree stage (run cts-6) |
-| Idle standard-cell power | at most 15% of full load | 11.8% | 7.4% routed, before the ECO (run route-4); 7.8% estimated at the tree stage (run cts-6) |
-| Core clock insertion at SS | at most 350 ps | 331.8 ps | 273.5 to 332.6 ps, routed and extracted before the ECO (run route-4) |
-| Core clock skew at SS | at most 80 ps | 55.3 ps | 59.1 ps, routed and extracted (run route-4) |
-| Port registers about their mean | within 44.45 ps | 38.1 ps | 34.3 ps at SS, routed and extracted (run route-4) |
-| Flops behind clock gates | at least 92% | 94.62% | 94.62% of 15,489 on the tree stage's netlist (run cts-5) |
-| Setup and hold | no violation | met | routed and extracted before the ECO: setup +31.0 ps at SS, hold -3.1 ps at FF, which the ECO stage repairs (run route-4) |
+| Half-rate standard-cell power | at most 58% (this job: 55%) of full load | 57.8% | 55.2% (51.09 of 92.54 mW), `make check-power`; this job's 55% missed by 0.2 points |
+| Full-load standard-cell power at TT | reported (this job: at most 90 mW) | 94.51 mW | 92.54 mW, `make check-power`; this job's 90 mW missed by 2.5 mW |
+| Idle standard-cell power | at most 15% of full load | 11.8% | 7.4% (6.86 mW) |
+| Power at TT, workload (sign-off) | reported | 159.2 mW, of which 74.3 mW in the SRAMs' Liberty (estimate) | 156.9 mW, of which 74.3 mW in the SRAMs' Liberty (estimate) |
+| Setup, SS, both modes | no violation | +27.3 ps | +28.0 ps at SS in func (shift +2.56 ns) |
+| Hold, FF, TT and SS, both modes | no violation | +2.0, +16.9 and +30.7 ps | +7.1, +16.5 and +28.5 ps |
+| Core clock insertion at SS | at most 350 ps | 276.5 to 331.8 ps | 273.5 to 332.7 ps (`make check-clock-final`) |
+| Core clock skew at SS | at most 80 ps | 55.3 ps (own check), 49.2 ps (sign-off) | 59.2 ps (own check), 53.4 ps (sign-off) |
+| Port registers about their mean | within 44.45 ps | 38.1 ps (own check), 16.4 ps (sign-off) | 34.3 ps (own check), 27.6 ps (sign-off) |
+| Clock transition at TT | at most 60 ps | 45.8 ps | 32.2 ps |
+| Flops behind clock gates | at least 92% | 94.62% of 15,489 | 94.62% of 15,489 |
+| SLVT share of cells | at most 28% | 1.07% of 123,226 | 1.65% of 123,437 |
+| Static IR drop | at most 2% per rail | 1.16% (8.1 mV) | 1.10% (7.7 mV) |
+| Useful symbols per cycle, segment latency | at least 28, at most 512 cycles | 28, 510 | 28, 510 |
+| Die area, utilization at the floorplan | 72,900 um2, 54% | 72,900 um2, 53.9% | 72,900 um2, 53.9% (same floorplan) |
 
-Release 1.1's figures come from the detailed route with extracted
-parasitics, before the ECO stage (run route-4: no routing violation, no
-global-route overflow), and the tree stage's estimates beside them. The
-estimate lay 0.2 points above the routed half-rate ratio and 0.4 points above
-the idle ratio, on release 1.0 as on release 1.1 (runs cts-5 and route-4).
-Throughput, latency, outline, SLVT share and IR drop are not measured on
-release 1.1 yet, and its RTL and placement are those of release 1.0.
+Closed: the breakdown of the clock power by tree level (run power-levels-1,
+`make clock-power-levels`), the tree change and its review, the ECO stage's
+known faults and the two that its first run on release 1.1 found (run eco-2):
+a setup miss now repairs setup, design repair takes the global route's slew
+margin and long-wire split, a refused rename stops the step, a detailed
+route that stops on a pin without access point starts again with that pin's
+net laid anew, and hold repair reads every net whose pins it left unchanged
+back from the extracted SPEF after each pass and repairs again until hold
+meets the flow's 10 ps margin on that view. Placement estimates for the
+changed nets were tried and taken back, since they hid a hold miss at FF
+(run eco-2). Hold at FF is +7.1 ps after the ECO, against +2.0 ps in release
+1.0 and 0.9 ps short of the hold uncertainty that the job aimed to keep.
 
-Closed so far: the breakdown of the clock power by tree level (run
-power-levels-1, `make clock-power-levels`), the tree change and its review,
-and three of the ECO stage's four known faults (a setup miss now repairs
-setup, design repair takes the global route's slew margin and long-wire
-split, a refused rename stops the step). The fourth, nets that repair
-changes timed without wires, was tried with placement estimates and taken
-back: those estimates hid a hold miss at FF (run eco-2). Hold repair now
-reads every net whose pins it left unchanged back from the extracted SPEF
-after each pass and repairs again until hold meets the flow's 10 ps margin on that view, and a
-detailed route that stops on a pin without access point starts again with
-that pin's net laid anew (run eco-2). Open: the ECO, the sign-off and the release
-run of release 1.1, and both of this job's power targets, which
-the routed design misses by 0.2 points and 2.4 mW after three attempts (runs cts-5, cts-6 and place-5; the relocation of run place-5 was
-withdrawn because it raised the power). In idle the 704 free registers still
-draw 1.8 mW with their level buffers, and they are the next cause to remove.
+Open: both of this job's own power targets, each missed after three
+different attempts (runs cts-5 and cts-6, the tree at the leaves; run
+place-5, register relocation on the backward engine, withdrawn because it
+removed 576 flops but added 5,440 cells, and its logic rose by 1.67 mW
+against 1.08 mW saved in registers). As the job allows, release 1.1 goes out
+with its best figures: half rate 55.2% against 55%, full load 92.54 mW
+against 90 mW. The cause of what is left: in idle, the 704 registers on the
+free clock, mostly the lane groups' address and read pipelines and the
+segment controller's snapshot registers, still draw about 1.8 mW with their
+level buffers (run power-levels-1), and at full load the registers and logic
+that follow the data (34.6 and 42.9 mW) are as in release 1.0, since the job
+changed the tree alone. Putting those registers behind the existing gates or
+a read-window gate is an RTL change, and the next cause to remove.
 
 ## Release 1.0
 
@@ -202,9 +222,10 @@ release-1.0).
 
 `make views` writes the views into `build/views/` from the final database
 (the ECO stage's `6_final.odb` with its SPEF and GDS), and none is committed.
-`make views-check` reads each one back against the database. On run
-release-1.0's database every check passed, with the Liberty arcs of 144 sample
-arcs at SS and FF within 0.01 ps of the block's own timing.
+`make views-check` reads each one back against the database. On the final
+databases of runs release-1.0 and release-1.1 every check passed, with the
+Liberty arcs of 144 sample arcs at SS and FF within 0.01 ps of the block's
+own timing.
 
 | View | File |
 |---|---|
@@ -217,7 +238,7 @@ arcs at SS and FF within 0.01 ps of the block's own timing.
 
 The pin table, the port timing and the power report are generated pages in
 `doc/` (`doc/pins.rst`, `doc/port_timing.rst` and `doc/power.rst`), all three
-from run release-1.0's database, and `doc/integration.rst` holds the notes for
+from run release-1.1's database, and `doc/integration.rst` holds the notes for
 chip integration and the two neighbours.
 
 ## Using it
@@ -240,8 +261,9 @@ chip integration and the two neighbours.
 | `python3 -m unittest discover -s model` | The reference model's self-test |
 | `python3 model/gen_cases.py --check` | Compares the committed vectors in `tests/cases/` with the model |
 
-A full `make signoff` from an empty `build/` took 6 h 44 min in run release-1.0
-on 15 cores: 3 h 43 min to the routed base database (its detailed-route step
+A full `make signoff` from an empty `build/` took 6 h 45 min from its first start to its end in run release-1.1 (with its
+three restarts at ECO-stage commits, run release-1.1) and 6 h 44 min in run release-1.0
+on 15 cores. In release 1.0: 3 h 43 min to the routed base database (its detailed-route step
 1 h 47 min on 12 threads, 41.1 GB at its peak), 1 h 43 min for the ECO stage
 (its detailed route 50 min on 12 threads, 39.7 GB at its peak) and
 1 h 18 min for the command beside the own checks, with the release run,
@@ -276,14 +298,15 @@ records no acceptance itself, and each stays open until its owner gives it.
 
 The Liberty views carry no on-chip variation: `write_timing_model` sets the
 derates aside, and with the functional derates the block's own arcs are up to
-30.8 ps worse at SS (`make views-check` prints the gap).
+27.9 ps worse at SS on release 1.1 (30.8 ps on release 1.0; `make views-check`
+prints the gap).
 
 ## Documents
 
 - `doc/plan.rst`: the plan, which is the specification of the function,
   pipeline, memories, clocks, power and floorplan.
 - `doc/interface.rst`: ports, registers, framing, output timing and resets.
-- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power. All three are from run release-1.0's database.
+- `doc/pins.rst`, `doc/port_timing.rst`, `doc/power.rst`: generated pages of the pins, port timing and power. All three are from run release-1.1's database.
 - `doc/design_review.rst`: the faults found in the plan and their fixes.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
