@@ -170,7 +170,8 @@ VDD and VSS are brought out as straps of 1.6 um on M9, running north to south
 over the whole block, 25 for each net, each net at a pitch of 10.8 um from
 1.64 um. Connect your grid to them from above. Static IR drop inside the
 block is held to 2% per rail, with the supplies ideal at the M9 pins. Run
-release-1.0's sign-off read 1.16% (8.1 mV) on the worst rail. The chip's own
+release-1.1's sign-off read 1.10% (7.7 mV) on the worst rail (release 1.0:
+1.16%, 8.1 mV). The chip's own
 grid must keep its share of the drop on top of that.
 
 Power
