@@ -89,6 +89,12 @@ that follow the data (34.6 and 42.9 mW) are as in release 1.0, since the job
 changed the tree alone. Putting those registers behind the existing gates or
 a read-window gate is an RTL change, and the next cause to remove.
 
+Also open: `make check-clock-wires` fails on 7 of the 44 upper clock nets
+(under 90% of their wire on M6 and M7, the worst at 56%; 95.6% of all their
+wire), which the base route's detailed route laid (row `clock_wires`); the
+release bar on control mutants, which the command cannot decide (tool, as in
+release 1.0); and the three acceptances of the hand-off.
+
 ## Release 1.0
 
 Release 1.0 is commit 2564099. It stays buildable from that commit:
