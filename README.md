@@ -17,7 +17,8 @@ buildable from its commit (section Release 1.0).
 
 ## Release 1.1
 
-Release 1.1 is commit 71bc6cd. It recovers clock power so that the half-rate
+Release 1.1 is commit 71bc6cd, and it stays buildable from that commit
+(`git checkout 71bc6cd && make signoff`). It recovers clock power so that the half-rate
 figure has margin. Its own targets were half-rate standard-cell power at most
 55% of full load and full load at most 90 mW at TT, with idle still at most
 15%, and every target of the specification met as in release 1.0, with the
