@@ -48,69 +48,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Show the router the full width of the wide clock wires
-# The detailed router takes a wire that it reads from the database, rather
-# than routes itself, at its layer's default width even where the net's
-# non-default rule makes it wider. In run route-3 it routed an ECO net at
-# 0.032 um beside two 0.16 um M6 clock wires, where the layer's width table
-# asks 0.072 um, and reported no violation; check_drc on that database found
-# none of the four markers there either, and found all four once each wide
-# segment was added to its net as a rectangle of the full width, as a DEF can
-# give it. So the wires of the nets with a non-default rule are written out,
-# given those rectangles (flow/wide_wire_rects.awk) and read back.
-proc show_wide_wires {block} {
-  set tech [ord::get_db_tech]
-  set widths [dict create]
-  foreach rule [$block getNonDefaultRules] {
-    foreach layer [$tech getLayers] {
-      if {[$layer getType] ne "ROUTING"} {
-        continue
-      }
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} {
-        continue
-      }
-      set name [$layer getName]
-      if {[dict exists $widths $name] && [dict get $widths $name] != [$layer_rule getWidth]} {
-        error "eco: two non-default rules with different widths on $name"
-      }
-      dict set widths $name [$layer_rule getWidth]
-    }
-  }
-  if {[dict size $widths] == 0} {
-    puts "eco: no wide non-default rule, wires read as they are"
-    return
-  }
-  set def $::env(RESULTS_DIR)/5_5_eco_wide_wires.def
-  write_def $def.all
-  set awk [file join [file dirname $::env(RUN_SCRIPT)] wide_wire_rects.awk]
-  set failed [catch {exec awk -v "widths=[lmap {name width} $widths {string cat $name = $width}]" \
-    -f $awk $def.all > $def 2> $def.log} message]
-  set channel [open $def.log]
-  puts [string trim [read $channel]]
-  close $channel
-  if {$failed} {
-    error "eco: wide_wire_rects.awk failed: $message"
-  }
-  file delete $def.all $def.log
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend names [$net getName]
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  read_def -floorplan_initialize $def
-  foreach name $names {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
-      error "eco: the wire of $name was not read back"
-    }
-  }
-  puts "eco: [llength $names] wires with a non-default rule read back with their full width"
-}
+# Show the router the full width of the wide clock wires (flow/wide_wires.tcl)
+source [file join [file dirname $::env(RUN_SCRIPT)] wide_wires.tcl]
 
 if {$unrouted > 0} {
-  show_wide_wires $block
+  show_wide_wires $block $::env(RESULTS_DIR)/5_5_eco_wide_wires.def eco
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "eco: $violations routing violations"

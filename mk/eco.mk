@@ -10,8 +10,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/map_detector/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/map_detector/$(ECO_VARIANT)
 ECO_THREADS ?= 12
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef sdc)
-INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/rename_bracketed.tcl flow/wide_wire_rects.awk \
-  flow/spef_keep.py
+INPUTS_eco = mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/rename_bracketed.tcl flow/wide_wires.tcl \
+  flow/wide_wire_rects.awk flow/spef_keep.py
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
