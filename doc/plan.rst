@@ -462,6 +462,15 @@ to its gate copies and level buffers lie there too, as do ``pclk``'s upper
 nets, and only the nets to the registers keep M2 to M7. ``pclk`` has 129
 registers and is built by the flow's tree builder.
 
+The detailed router weighs wire length, vias and its rule checks, not
+resistance, and takes a guide's layer only as a preference, so a net that it
+lays beside everything else can leave M6 and M7 for a lower layer where a
+pin's via stack is long or hemmed in by the straps (release 1.1: 7 of the 43
+nets with the rule under 90% of their wire on M6 and M7). The route stage
+therefore lays the trunk, the root and the first three levels first, alone,
+with M2 to M5 closed along their M6 and M7 guides except within 1.5 um of
+their cells, and then every other net around them (run route-5).
+
 In the ``shift`` mode ``scan_en`` is the test enable of every gate copy, so
 every register is clocked through the same tree at 5 ns. The enables reach the
 gate copies as data, are timed by the clock-gating checks against the gate

@@ -20,11 +20,11 @@
 # 3 of the 43 nets stayed under 90%, each on a run inside a window (second
 # session); with 1.5 um, none (third session).
 
-# The obstructions are then removed, the guides read back, the wide wires
-# shown at their full width (flow/wide_wires.tcl), and the flow's detailed
-# route lays every other net around them: nets that keep their wires are read
-# as routed and are not ripped up in the first iterations (as in the ECO's
-# detailed route, flow/eco_route.tcl).
+# The obstructions are then removed, the other nets' guides made again, the
+# wide wires shown at their full width (flow/wide_wires.tcl), and the flow's
+# detailed route lays every other net around them: nets that keep their
+# wires are read as routed and are not ripped up in the first iterations (as
+# in the ECO's detailed route, flow/eco_route.tcl).
 
 source [file join [file dirname [file normalize [info script]]] wide_wires.tcl]
 
@@ -142,17 +142,33 @@ proc corridor_obstructions {block names} {
 # The upper nets' own detailed route; returns their names
 proc route_trunk_first {} {
   set block [ord::get_db_block]
-  set guide_file $::env(RESULTS_DIR)/5_2_route_all.guide
 
-  # Every net's guides, to read back after the first route
+  # Every other net's guides, kept in full to be made again after the first
+  # route. read_guides cannot serve: it reads each guide back without its via
+  # layer and without the mark of a guide that reaches a pin, and the
+  # detailed route of run route-5's third session, on guides read so, stood
+  # at 571,695 violations 40% through its first iteration.
+  set ::route_trunk_saved {}
   set guides_before 0
   foreach net [$block getNets] {
-    incr guides_before [llength [$net getGuides]]
+    if {[regexp $::route_trunk_pattern [$net getName]]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides] > 0} {
+      lappend ::route_trunk_saved $net $guides
+      incr guides_before [llength $guides]
+    }
   }
   if {$guides_before == 0} {
     error "route trunk: the database holds no global-route guides"
   }
-  write_guides $guide_file
   set ::route_trunk_guides_before $guides_before
 
   # Set aside the guides of every net outside the tree's upper levels
@@ -201,21 +217,40 @@ proc route_trunk_first {} {
   return $first
 }
 
-# Every guide read back, and the wide wires shown at their full width
+# Every other net's guides made again, and the wide wires shown at their
+# full width
 proc route_trunk_restore {first} {
   set block [ord::get_db_block]
+  set rect [odb::new_Rect 0 0 0 0]
+  set made 0
+  foreach {net guides} $::route_trunk_saved {
+    if {[llength [$net getGuides]] > 0} {
+      error "route trunk: [$net getName] has guides before they are made again"
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested to_pin jumper
+      odb::Rect_init $rect $x0 $y0 $x1 $y1
+      set made_guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+      if {$to_pin} {
+        $made_guide setIsConnectedToTerm 1
+      }
+      if {$jumper} {
+        $made_guide setIsJumper 1
+      }
+      incr made
+    }
+  }
+  odb::delete_Rect $rect
+  unset ::route_trunk_saved
+  if {$made != $::route_trunk_guides_before} {
+    error "route trunk: $made guides made again, $::route_trunk_guides_before were kept"
+  }
   foreach name $first {
-    [$block findNet $name] clearGuides
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+      error "route trunk: $name lost its guides"
+    }
   }
-  read_guides $::env(RESULTS_DIR)/5_2_route_all.guide
-  set guides_after 0
-  foreach net [$block getNets] {
-    incr guides_after [llength [$net getGuides]]
-  }
-  if {$guides_after != $::route_trunk_guides_before} {
-    error "route trunk: $guides_after guides read back, $::route_trunk_guides_before were written"
-  }
-  puts "route trunk: $guides_after guides read back"
+  puts "route trunk: $made guides of the other nets made again, with their via layers and pin marks"
   show_wide_wires $block $::env(RESULTS_DIR)/5_2_route_wide_wires.def "route trunk"
 }
 
