@@ -45,7 +45,7 @@ REPORT_INPUTS = flow/report_place.tcl scripts/flow_paths.py scripts/flow_picture
 CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/icg_clone.tcl flow/cts_repair.tcl flow/rename_bracketed.tcl \
   constraints/func.sdc
 ROUTE_INPUTS = flow/route.mk flow/route_place.tcl
-DETAIL_ROUTE_INPUTS = flow/route.mk flow/route_trunk.tcl flow/wide_wires.tcl flow/wide_wire_rects.awk
+DETAIL_ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/final.mk flow/layer_rc.tcl
 
 $(STAMPS)/%.sha: FORCE
@@ -113,8 +113,7 @@ $(FLOW_REPORTS)/clock_report.txt: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report
 # Routing runs on ROUTE_CORES threads, pinned so that a run repeats exactly.
 # Detailed route peaked at 36 GB at 8 threads (run route-2). The two halves
 # have stamps of their own, so that a change to the detailed route alone
-# starts from the global route's database. The detailed route lays the
-# tree's upper nets first (flow/route_trunk.tcl).
+# starts from the global route's database.
 ROUTE_CORES ?= 12
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) clean_route
@@ -123,7 +122,6 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/detail_route.sha
 	rm -f $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_trunk.tcl \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final report with parasitics, netlist and GDS

@@ -463,13 +463,17 @@ nets, and only the nets to the registers keep M2 to M7. ``pclk`` has 129
 registers and is built by the flow's tree builder.
 
 The detailed router weighs wire length, vias and its rule checks, not
-resistance, and takes a guide's layer only as a preference, so a net that it
-lays beside everything else can leave M6 and M7 for a lower layer where a
-pin's via stack is long or hemmed in by the straps (release 1.1: 7 of the 43
-nets with the rule under 90% of their wire on M6 and M7). The route stage
-therefore lays the trunk, the root and the first three levels first, alone,
-with M2 to M5 closed along their M6 and M7 guides except within 1.5 um of
-their cells, and then every other net around them (run route-5).
+resistance, and takes a guide's layer only as a preference, so it can lay a
+stretch of these nets on a lower layer where a pin's via stack is long or
+hemmed in by the straps (release 1.1: 7 of the 43 nets with the rule under
+90% of their wire on M6 and M7, 95.6% of all their wire there). Laid alone
+first, with M2 to M5 closed along their M6 and M7 guides except within 1.5
+um of their cells, none of the 43 stayed under 90%, but the detailed route of
+every other net around them then ran at about an eighth of its usual pace;
+laid again on the routed database with the same closures, they did not
+converge, since the router keeps the signal wires that the closures short.
+The route stage therefore keeps the flow's single detailed route (run
+route-5).
 
 In the ``shift`` mode ``scan_en`` is the test enable of every gate copy, so
 every register is clocked through the same tree at 5 ns. The enables reach the

@@ -1,7 +1,5 @@
 # Wide clock wires read back at their full width
-# Sourced by flow/eco_route.tcl (the ECO's detailed route) and by
-# flow/route_trunk.tcl (the route stage, between the trunk's detailed route
-# and everything else's).
+# Sourced by flow/eco_route.tcl before the ECO's detailed route.
 
 # The folder of this file, for flow/wide_wire_rects.awk beside it.
 set ::wide_wires_dir [file dirname [file normalize [info script]]]

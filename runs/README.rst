@@ -265,6 +265,17 @@ is judged from the clock tree on. Overflow is that of the global route
      - 15,489 flops
      - 53.9% (floorplan)
      - release-1.1.rst
+   * - route-5
+     - f309ce6
+     - upper clock nets on M6 and M7: five detailed-route sessions on release 1.1's global route and routed base (commits 9b1db2d, 8f85e5c and scratch scripts); none adopted
+     - not run
+     - not run
+     - not run
+     - 0 (global route of route-4)
+     - 0 (router, upper nets alone); the rest stopped
+     - 15,489 flops
+     - 55%
+     - route-5.rst
 
 ``signoff.csv`` holds the sign-off figures of run eco-1, with the seven
 figures of the placement, power and slack checks renewed from release 1.1's

@@ -43,7 +43,7 @@ build was started again three times at commits that changed only the ECO
 stage and documents, each time keeping every finished stage by its content stamp,
 and its floorplan, placement, tree and routed base databases are identical,
 byte for byte, to those of the working build (runs cts-6 and route-4).
-Every own check passed but `check-clock-wires` (7 of 44 upper clock nets under 90% on M6 and M7, laid by the base route; row `clock_wires` in `signoff/pending`), so make exited with status 2, as it did for release 1.0. `signoff run --release` on the same database ended SIGNOFF FAIL on the release bar on control mutants alone (13 of 20 caught by the own bench, against 70%), as in release 1.0 (section Sign-off under Release 1.0); every other group passed under the release bars.
+Every own check passed but `check-clock-wires` (7 of the 43 nets with the rule `clock_trunk` under 90% on M6 and M7, laid by the base route; row `clock_wires` in `signoff/pending`), so make exited with status 2, as it did for release 1.0. `signoff run --release` on the same database ended SIGNOFF FAIL on the release bar on control mutants alone (13 of 20 caught by the own bench, against 70%), as in release 1.0 (section Sign-off under Release 1.0); every other group passed under the release bars.
 
 | Target | Limit | Release 1.0 (commit 2564099, run release-1.0) | Release 1.1 (commit 71bc6cd, run release-1.1) |
 |---|---|---|---|
@@ -90,9 +90,19 @@ that follow the data (34.6 and 42.9 mW) are as in release 1.0, since the job
 changed the tree alone. Putting those registers behind the existing gates or
 a read-window gate is an RTL change, and the next cause to remove.
 
-Also open: `make check-clock-wires` fails on 7 of the 44 upper clock nets
-(under 90% of their wire on M6 and M7, the worst at 56%; 95.6% of all their
-wire), which the base route's detailed route laid (row `clock_wires`); the
+Also open: `make check-clock-wires` fails on 7 of the 43 nets with the rule
+`clock_trunk` (under 90% of their wire on M6 and M7, the worst at 56%; 95.6%
+of all their wire), which the base route's detailed route laid (row
+`clock_wires`). Three remedies at the detailed route were tried after the
+release and none was adopted (run route-5): the detailed router lays
+stretches of these nets on M3 to M5 even with no other net routed, since it
+weighs wire length and vias, not resistance, and takes a guide's layer only
+as a preference; closing M2 to M5 along their guides while they are laid
+alone meets 90% on all 43, but the detailed route of every other net around
+them then ran at about an eighth of its usual pace; and laying the failing
+nets again on the routed database with the lower layers closed did not
+converge, since the router keeps the signal wires that the closures short.
+Release 1.1 goes out with this row listed, as the job allows. Also open: the
 release bar on control mutants, which the command cannot decide (tool, as in
 release 1.0); and the three acceptances of the hand-off.
 
