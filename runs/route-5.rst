@@ -106,8 +106,9 @@ the guides were kept in the session and made again by ``dbGuide_create`` with
 those fields (``flow/route_trunk.tcl``).
 
 Session 4 routed the other nets at about an eighth of route-4's pace in the
-first iteration, with the upper nets' 136 wires already in the database, and
-would have needed several hours; the ECO's detailed route on a routed
+first iteration, with the upper nets' 136 wires already in the database;
+at that pace the first iteration alone would have taken about two and a half
+hours; the ECO's detailed route on a routed
 database is slow the same way (42 min for 924 nets, run release-1.1).
 Laying the upper nets first is therefore not usable as the route stage's
 method on this machine within the time that a clean build has, and the
