@@ -103,13 +103,13 @@ layer and without the mark of a guide that reaches a pin: on 126 sampled
 nets of the global-route database, every net's guides differed after
 ``write_guides`` and ``read_guides``, and all 126 equalled the original once
 the guides were kept in the session and made again by ``dbGuide_create`` with
-those fields (``flow/route_trunk.tcl``).
+those fields (``flow/route_trunk.tcl`` of commit 8f85e5c).
 
 Session 4 routed the other nets at about an eighth of route-4's pace in the
 first iteration, with the upper nets' 136 wires already in the database;
 at that pace the first iteration alone would have taken about two and a half
-hours; the ECO's detailed route on a routed
-database is slow the same way (42 min for 924 nets, run release-1.1).
+hours. The ECO's detailed route on a routed database is also slow (42 min
+for 924 nets, run release-1.1); why was not looked into.
 Laying the upper nets first is therefore not usable as the route stage's
 method on this machine within the time that a clean build has, and the
 route stage of commits 9b1db2d and 8f85e5c is not the one to build from.
