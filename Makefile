@@ -135,6 +135,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha
 # checks, the views and the sign-off configuration read it.
 include mk/eco.mk
 
+# Functional ECO 1 on the final database of release 1.1
+include mk/eco1.mk
+
 # Show that the clock check fails on flops taken off the tree
 .PHONY: check-clock-selftest
 check-clock-selftest: $(FLOW_RESULTS)/4_cts.odb
@@ -153,6 +156,8 @@ clean-flow:
 
 # Checks of every landing
 SIGNOFF_CONFIG = signoff/map_detector.toml
+# The configuration of the release that make signoff builds (release 1.2)
+RELEASE_CONFIG = signoff/map_detector_eco1.toml
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 .PHONY: ci check-function check-early check-floorplan check-floorplan-selftest
 
@@ -179,7 +184,8 @@ CI_FLOW_CORES ?= 8
 CI_FUNCTION_JOBS ?= 6
 CI_EARLY_JOBS ?= 8
 CI_MACRO_JOBS ?= 2
-CI_PARTS = check-function ci-fourstate-rtl ci-early ci-floorplan ci-macros ci-fourstate ci-scan ci-shares
+CI_PARTS = check-function ci-fourstate-rtl ci-early ci-floorplan ci-macros ci-fourstate ci-scan ci-shares ci-eco1
+CI_ECO1_JOBS ?= 2
 .PHONY: $(filter ci-%,$(CI_PARTS))
 
 # Run every part to its end (-k), so that one log shows every failure
@@ -250,6 +256,12 @@ ci-shares: $(CI_NETLIST)
 	mkdir -p $(CI_CHECKS)
 	$(PYTHON) scripts/check_shares.py --netlist $< --work $(CI_CHECKS)/shares 2>&1 | tee $(CI_CHECKS)/shares.log
 
+# Apply the ECO 1 patches and run its design and bench groups
+# The patches must apply to the main tree, and the patched copy's vectors
+# must match its model.
+ci-eco1: check-eco1-cases check-eco1-model
+	signoff run $(RELEASE_CONFIG) --only design,bench -j $(CI_ECO1_JOBS) --out build/signoff/eco1-function
+
 # Run the bench, coverage and mutants on the RTL
 FUNCTION_JOBS ?= 6
 check-function:
@@ -280,7 +292,11 @@ check-floorplan-selftest: $(PLACED_ODB)
 # exists, else the netlist written from the placed database.
 CHECKS = build/checks
 PLACED_NETLIST = $(CHECKS)/placed.v
-FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+# The signed design is release 1.2, the ECO 1 edit of release 1.1's final
+# database (mk/eco1.mk), with the patched copy's RTL and bench.
+SIGNED_RESULTS = $(ECO1_RESULTS)
+SIGNED_DESIGN = eco/map_detector_eco1.json
+FINAL_NETLIST = $(SIGNED_RESULTS)/6_final.v
 CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 OWN_CHECKS = fourstate scan shares
 .PHONY: placed-netlist check-own check-own-selftest $(addprefix check-,$(OWN_CHECKS)) \
@@ -289,6 +305,10 @@ OWN_CHECKS = fourstate scan shares
 ifeq ($(CHECK_NETLIST),$(PLACED_NETLIST))
 NETLIST_STEP = placed-netlist
 endif
+
+# The final netlist is checked against the signed design's RTL and bench, and
+# the placed one against the main tree's.
+DESIGN_OPTION = $(if $(filter $(FINAL_NETLIST),$(CHECK_NETLIST)),--design $(SIGNED_DESIGN))
 
 placed-netlist:
 	mkdir -p $(CHECKS)
@@ -306,14 +326,15 @@ check-own-selftest:
 # Simulate the RTL and a netlist from unknown flops through both resets
 check-fourstate: $(NETLIST_STEP)
 	mkdir -p $(CHECKS)
-	( status=0; $(PYTHON) scripts/fourstate_sim.py || status=1; \
-	  $(PYTHON) scripts/fourstate_sim.py --netlist $(CHECK_NETLIST) || status=1; exit $$status ) \
+	( status=0; $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) || status=1; \
+	  $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) --netlist $(CHECK_NETLIST) || status=1; exit $$status ) \
 	  2>&1 | tee $(CHECKS)/fourstate.log
 
 check-fourstate-selftest: $(NETLIST_STEP)
 	mkdir -p $(CHECKS)
-	( status=0; $(PYTHON) scripts/fourstate_sim.py --selftest || status=1; \
-	  $(PYTHON) scripts/fourstate_sim.py --selftest --netlist $(CHECK_NETLIST) || status=1; exit $$status ) \
+	( status=0; $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) --selftest || status=1; \
+	  $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) --selftest --netlist $(CHECK_NETLIST) || status=1; \
+	  exit $$status ) \
 	  2>&1 | tee $(CHECKS)/fourstate_selftest.log
 
 # Shift through every scan chain
@@ -335,8 +356,8 @@ check-shares-selftest: $(NETLIST_STEP)
 	$(PYTHON) scripts/check_shares.py --selftest --netlist $(CHECK_NETLIST) 2>&1 | tee $(CHECKS)/shares_selftest.log
 
 # Checks of the final database
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+FINAL_ODB = $(SIGNED_RESULTS)/6_final.odb
+FINAL_SPEF = $(SIGNED_RESULTS)/6_final.spef
 .PHONY: check-floorplan-final check-clock-final
 
 # Hold the routed design to the floorplan, pin and utilization targets
@@ -368,7 +389,7 @@ clock-report-ff:
 	grep -q "^CLOCK REPORT ONLY" $(CHECKS)/clock_final_ff.txt
 
 # Hold the trunk and the top tree levels to their rule and to M6 and M7
-FINAL_DEF = $(ECO_RESULTS)/6_final.def
+FINAL_DEF = $(SIGNED_RESULTS)/6_final.def
 .PHONY: check-clock-wires check-clock-wires-selftest
 check-clock-wires:
 	test -f $(FINAL_DEF)
@@ -387,22 +408,23 @@ check-clock-wires-selftest:
 	@echo "clock wire check selftest: the root nets without their rule failed as they must"
 
 # Sign-off
-# Builds every result from the committed files through the ECO stage to its
-# GDS, then runs
-# the command and every own check side by side, and fails if any of them
-# failed (-k runs both to their end). The command's figures land in
-# build/signoff/map_detector, the own checks' in build/checks.
+# Builds every result from the committed files through release 1.1's ECO
+# stage and the ECO 1 edit to its GDS, with the patched RTL's synthesis, then
+# runs the command on the ECO's configuration and every own check side by
+# side, and fails if any of them failed (-k runs both to their end). The
+# command's figures land in build/signoff/map_detector_eco1, the own checks'
+# in build/checks.
 SIGNOFF_JOBS ?= 6
 OWN_FINAL = check-fourstate check-scan check-shares check-power check-clock-final check-clock-wires \
   check-floorplan-final
 .PHONY: signoff signoff-run signoff-own
 
 signoff:
-	$(MAKE) eco
+	$(MAKE) eco1 eco1-synth
 	$(MAKE) --no-print-directory -j2 -k signoff-run signoff-own
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-own:
 	status=0; for check in $(OWN_FINAL); do \

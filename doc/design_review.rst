@@ -429,6 +429,125 @@ port, and the global route had no overflow and +7.4 ps of setup slack. The
 relocation of DR-32 was withdrawn for its power, and the read-level check
 passed in both seeds of the clock-gate testbench.
 
+ECO 1 review
+------------
+
+The plan of ECO 1 (plan, section ECO 1: symmetric LLR saturation), its edit
+script, make stage and sign-off configuration were reviewed against the
+requirements by an engineer who had no part in them, with the cases that the
+job names. The testbench and model changes were written from the
+specification by another engineer, who also worked out which outputs each
+OUTPUT_SHIFT can reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - high
+     - Each new cell and its output net had the same name (for example
+       ``..._low``). ``write_verilog`` then declares a wire and a cell of one
+       name, which Yosys and Icarus Verilog reject, so equivalence, gate
+       simulation, the four-state check and the scan shift could not read
+       the final netlist. Shown on a two-cell database and on a copy of
+       release 1.1's netlist edited in the same way.
+     - The nets are named ``..._low_net``, ``..._high_net`` and
+       ``..._bit0_net``, and the plan's table lists them. The first route
+       session on the old names was stopped.
+     - Sign-off equiv and gatesim, ``make check-fourstate`` and
+       ``check-scan`` on the ECO's netlist (run eco1-1)
+   * - ECO-2
+     - medium
+     - The frozen configuration listed the fill cells under ``except``.
+       Fill is judged only under ``base_layers`` (signoff help, section
+       frozen), which the ECO does not keep, so the exception named nothing
+       that the kept items judge.
+     - ``except`` is removed, and the configuration says why.
+     - Sign-off frozen (run eco1-1)
+   * - ECO-3
+     - medium
+     - ``make signoff``, the own checks and the views still read release
+       1.1's database and configuration, and nothing ran the ECO's bench in
+       CI.
+     - ``make signoff`` builds the edit and the patched synthesis and runs
+       ``signoff/map_detector_eco1.toml``. The own checks, the power check,
+       the four-state check and the views read the ECO's results and the
+       patched design file. CI applies the patches and runs the ECO's design
+       and bench groups (``make ci-eco1``).
+     - ``make signoff`` and ``make ci`` (run eco1-1)
+   * - ECO-4
+     - medium
+     - The make stage named two patches that did not exist yet, so ``make
+       eco1-tree`` stopped.
+     - The patches are in ``eco/``, the vector patch with its generator.
+     - ``make eco1-tree check-eco1-cases check-eco1-model``
+   * - ECO-5
+     - low
+     - The plan said that hold on bit 0 can only gain. Bit 0 now also has
+       paths from the D nets of bits 1 to 5 through the two new cells.
+       Before the route the edit session read 35.2 ps at FF on group 2,
+       lane 6, ``llr_out[6]``, where release 1.1 had 54.2 ps.
+     - The plan says that hold on bit 0 can fall and that the routed figure
+       is checked.
+     - Routed check of the stage, sign-off hold at FF (run eco1-1)
+   * - ECO-6
+     - low
+     - The stage stopped on a timing miss only before the route, where the
+       576 changed nets have no wires.
+     - After the detailed route the stage stops on any negative setup or
+       hold slack at either corner, any slew or capacitance violation, or a
+       missing report line. The check was seen to fail on a report with
+       -0.1 ps of hold and on an empty one.
+     - The stage itself (run eco1-1)
+   * - ECO-7
+     - low
+     - The plan's Arithmetic and Widths sections still gave [-32, 31], and
+       the interface specification gave no range.
+     - Both plan sections give the range of each release, and the interface
+       specification, section Output beats, has a table of ranges by
+       release.
+     - This page and the plan
+   * - ECO-8
+     - low
+     - The edit is 64 separate circuits, and the saturation run's clamps
+       could fall on some lanes only, so a miswired lane could pass the
+       bench (equivalence would still fail it).
+     - The saturation run places ten fixed five-symbol patterns on every
+       lane and dimension at h = 1, which give ``x`` of -64, -63, -33, -32,
+       -31, 31, 32, 63, 64 and 126 from any metric before and after them,
+       at s = 0, 1 and 7, and confirms each value in the bench's model
+       before it drives the segment.
+     - Bench saturation run, on the RTL and in gate simulation
+   * - ECO-9
+     - note
+     - The job asks for values that would reach -32 and below at s = 7. From
+       the zero start ``x`` lies in [-64, 128], so at s = 7 every output is
+       0 or 1, and -32 would need ``x`` of -4160 or less. Even the width
+       bound of -445 gives -3.
+     - The saturation run drives ``x = -64``, the lowest value, on every
+       lane and dimension at s = 7 (output 0), and 64 and 126 (output 1).
+       The model's self-test checks the bound by brute force.
+     - Bench saturation run, model self-test ``OutputReachTest``
+
+The review also checked the following and found no fault. The gate-level
+formula, applied after release 1.1's clamp, equals the new clamp for every
+``x`` from -445 to 445, every shift, with the reset and the lane enable in
+both states (28,512 cases). On release 1.1's own netlist the gate cone of
+each of the 384 D pins, with the edit, matches the new clamp over every
+10-bit rounded value, shift, reset and lane enable on all 64 dimensions, and
+a copy without the bit-5 term fails on all 64. Every QN reaches its expected
+port bit through one inverter. No D net has a second load, and every buffer
+that drives a D pin has a fanout of one. The scan shift (17 chains) and the
+four-state check passed on an edited copy of the netlist with the nets
+named apart. A synthesis of the patched decoder keeps the names of all 93
+registers. The fill removal takes only fill and decap cells, and the edit
+session moved only the 192 new cells, by at most 1.2 um.
+
 Checked without a fault
 -----------------------
 

@@ -182,6 +182,19 @@ most 58% at half rate. ``doc/power.rst`` gives the power of each case at TT,
 split into clock tree, registers, combinational logic and leakage, with the
 ratios and the run that measured them.
 
+Release 1.2 for the FEC
+-----------------------
+
+Release 1.2 changes only the lower limit of the LLRs at ``fec_llr_i`` and
+``fec_llr_q``, from -32 to -31 (interface specification, section Output
+beats). Your conversion from two's complement to sign and magnitude no
+longer meets 100000, so it needs no clamp of its own. Beat order and timing,
+OUT_DELAY, the reset values and the APB map are those of release 1.1, and so
+are the pins, pin order and outline, which the ECO keeps exactly. Take the
+views, the port timing and the power page of release 1.2 from its run,
+because the ECO adds 192 cells ahead of the port registers and reroutes the
+nets around them.
+
 What rests on estimates
 -----------------------
 

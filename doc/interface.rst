@@ -117,6 +117,22 @@ Output           Value in every cycle
 All four are 0 from reset until the first beat. Segments complete at least
 256 cycles apart, so their beats never overlap.
 
+Each LLR is a 6-bit two's-complement value, positive for ``u = 0``. Its range
+depends on the release:
+
+=========  ============  =======================================================
+Release    Range         Note
+=========  ============  =======================================================
+1.0, 1.1   -32 to 31     Every value at or below -32 leaves as -32
+1.2        -31 to 31     Every value at or below -31 leaves as -31, so the range
+                         is symmetric and maps onto a sign-and-magnitude format
+                         without a special case
+=========  ============  =======================================================
+
+At OUTPUT_SHIFT 4 to 7 the two ranges give the same outputs, because no
+value then reaches either limit (plan, section ECO 1: symmetric LLR
+saturation).
+
 At full rate a segment's first sample is at the port in cycle 0 and its last
 LLR in cycle 255 + OUT_DELAY + 223 = 510, within the budget of 512.
 

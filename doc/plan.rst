@@ -67,7 +67,8 @@ Transition LLR
 Info-bit LLR
    ``x = sign(L(d_k)) sign(L(d_(k-1))) min(|L(d_k)|, |L(d_(k-1))|)``, then
    ``(x + ((1 << s) >> 1)) >> s`` with an arithmetic shift, which rounds half
-   up and adds nothing at ``s = 0``, then saturation to [-32, 31]. The result is
+   up and adds nothing at ``s = 0``, then saturation to [-32, 31] (release
+   1.2: [-31, 31], section ECO 1: symmetric LLR saturation). The result is
    positive for ``u = 0``. The sign of a zero ``L(d)`` does not matter, because
    the minimum magnitude is then 0.
 
@@ -96,7 +97,7 @@ step before ``sat8``           [-127, 318]      10
 ``L(d)``                       [-317, 445]      10
 ``x``                          [-445, 445]      10
 ``x`` plus rounding offset     [-445, 509]      10
-``L(u)`` at the port           [-32, 31]        6
+``L(u)`` at the port           [-32, 31]        6 (release 1.2: [-31, 31])
 =============================  ===============  =====
 
 Saturation
@@ -718,3 +719,155 @@ ratios, the SLVT share, clock insertion delay, skew and the gated against free
 spread, utilisation, pin order and sides, a scan shift simulation through
 every chain, and a four-state reset simulation in which no control output is
 unknown after reset.
+
+ECO 1: symmetric LLR saturation
+-------------------------------
+
+Release 1.2 takes one functional change into release 1.1's signed-off layout.
+L(u) at the FEC ports saturates to [-31, 31] in place of [-32, 31], on every
+lane and both dimensions and at every OUTPUT_SHIFT. A value that would leave
+as -32, or below it before the clamp, leaves as -31. Note that the FEC reads
+the LLRs in sign and magnitude, which has no +32, so the two's-complement -32
+has no mirror and biases the soft information toward one sign. Everything
+else is release 1.1's: rounding half up, 0 on a lane disabled in the
+segment's snapshot, beat order and timing, OUT_DELAY, reset values and the
+APB map.
+
+The change is made as a released block takes one. The RTL, testbench and
+scripts of release 1.1 stay as they are, so that make still rebuilds its
+database. The RTL, model, testbench and vector changes are patches in
+``eco/``, which make applies to a copy of the sources under ``build/eco1``.
+The gate-level edit is a scripted stage on release 1.1's final database
+(``flow/eco1.tcl``, ``mk/eco1.mk``), and the ECO has a sign-off configuration
+of its own, ``signoff/map_detector_eco1.toml``, with the same limits.
+
+Reach of the clamps
+~~~~~~~~~~~~~~~~~~~
+
+From section Widths, ``x`` plus its rounding offset lies in [-445, 509], so
+the port value before saturation lies in the ranges below. Even on these
+bounds, which hold for any value the registers can take, the clamps can act
+only for OUTPUT_SHIFT 0 to 3, and at 4 to 7 the change cannot alter any
+output.
+
+=======  ==================  ===================  =====================
+s        Lowest value        Highest value        Clamps that can act
+=======  ==================  ===================  =====================
+0        -445                445                  both
+1        -222                223                  both
+2        -111                111                  both
+3        -56                 56                   both
+4        -28                 28                   none
+5        -14                 14                   none
+6        -7                  7                    none
+7        -3                  3                    none
+=======  ==================  ===================  =====================
+
+From the zero start of the recursions the range is narrower. Every metric
+stays within [h - 64, 64 - h] for h below 64 and at 0 from h = 64 on
+(section Saturation), so ``L(d)`` and ``x`` lie in [-64, 128]. A value of
+-32 or below then arises only at s = 0, and at s = 1 from ``x = -64``
+alone, and at s = 7 every output is 0 or 1. The model's self-test checks
+this bound by brute force over the samples and metrics for h of 0, 1 and 63
+and for every h from 64, and the testbench's saturation run drives ``x``
+from -64 to 126 on every lane and dimension at s = 0, 1 and 7.
+
+Netlist edit
+~~~~~~~~~~~~
+
+In release 1.1's netlist the clamp, the lane enable and the reset are merged
+by synthesis into the cell that drives the D pin of each port register
+(``u_decoder/llr_out[0]$_SDFF_PP0_`` to ``llr_out[11]$_SDFF_PP0_`` in each of
+the 32 decoders, bits 0 to 5 for I and 6 to 11 for Q). Of the 384 D pins, 254
+are driven by an OA21x2, 46 by an AND3x1 and 84 by a buffer that the flow
+inserted. No cell of the clamp has a name that survives synthesis, so the
+edit does not rewire the clamp itself. It works on the D pins, whose
+registers keep their names.
+
+Every port register is an SDFHx1, whose QN reaches its ``fec_llr`` port
+through one inverter and buffers, so each D pin carries the port's bit. Of
+the 64 six-bit values only 100000 (-32) has bit 5 set and bits 0 to 4 clear,
+and release 1.1's clamp gives it for every value at or below -32. The edit
+therefore sets bit 0 for exactly that pattern, which turns -32 into -31:
+
+``D0' = D0 | (D5 & ~(D1 | D2) & ~(D3 | D4))``
+
+Each dimension of each decoder gets three cells, in the decoder's hierarchy:
+
+===============================  ==========  ==================================
+Cell (output net)                Master      Function
+===============================  ==========  ==================================
+``eco1_symmetric_dN_low``        NOR2x1      ``~(D1 | D2)``
+(``..._low_net``)
+``eco1_symmetric_dN_high``       NOR2x1      ``~(D3 | D4)``
+(``..._high_net``)
+``eco1_symmetric_dN_bit0``       AO31x2      ``D5 & low & high | D0``, drives
+(``..._bit0_net``)                           the D pin of bit 0
+===============================  ==========  ==================================
+
+Each net is named apart from its cell, because a Verilog netlist has one
+name space for both, and a cell and a net of the same name make the final
+netlist unreadable.
+
+A disabled lane and a core reset give D = 000000, which the detect rejects, so
+both still load 0. Values from -31 to 31 pass unchanged, since each has
+either bit 5 clear or one of bits 0 to 4 set.
+
+The stage checks before the edit that it finds 32 decoders, twelve SDFH port
+registers in each, and one ``fec_llr`` port reached from each QN through one
+inverter, and stops otherwise. It finds every cell, pin and net by name and
+never by coordinate.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The edit adds 192 cells (1,792 sites of 0.054 um, 28 in each dimension) and
+removes or resizes none. Each dimension has three new nets (the two NOR
+outputs and the new bit-0 D net) and six changed ones (D1 to D5, which gain a
+load, and the old bit-0 D net, which loses the register and drives the AO31
+instead), so 576 nets are rerouted. The detailed router may also move some
+neighbouring wires to clear a violation. The fill and decap cells are taken
+out, the new cells are placed on the nearest free sites with every start cell
+locked, and fill is laid again.
+
+Timing
+~~~~~~
+
+In release 1.1's final database, the D pins of bits 1 to 5 of every lane had
+at least 184.1 ps of setup slack at SS (decoder stage 3 through the shifter
+and the clamp, worst in group 2, lane 7, I), and every D pin at least 32.6 ps
+of hold slack at FF. The edit puts a NOR2 and an AO31 on the bit-0 path
+(12 to 22 ps and 27 to 36 ps at SS in the kit's tables) and one input load
+on each of the other five, so the changed paths keep well over 100 ps of
+setup slack and no repair is planned. Hold on bit 0 can fall, because bit 0
+now also has paths from the D nets of bits 1 to 5 through the NOR2 and the
+AO31. Those nets had at least 32.6 ps of hold slack and the two cells add
+delay, so the plan expects a positive margin, and the routed figure is
+checked. The stage times the edit on release 1.1's extracted wires and stops
+with the worst paths if any corner misses setup or hold, or a slew or
+capacitance limit fails. After the detailed route it extracts the wires
+again and stops on any negative slack, slew or capacitance violation, or a
+missing report line. The figures after the route are in the ECO's run
+record.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+No register, clock gate, scan chain or pin changes. The new logic is
+combinational and sits between existing D nets and the D pin of an existing
+register, so the register count, the gated share, the clock tree and its
+sinks stay as they are. The scan input and scan enable of every port register
+keep their nets, so in shift mode the new logic feeds a D pin that the flop
+does not select, and the 17 chains keep their order and length. The ports and
+pins are frozen, and the sign-off configuration holds ports, pins, pin order,
+outline, clock tree and placement to the start.
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off's equivalence check proves the edited layout's netlist against a
+synthesis of the patched RTL, matching registers by name. Both netlists come
+from the same synthesis flow and settings, so every register keeps its name
+(``...u_decoder/llr_out[0]$_SDFF_PP0_`` and so on), and the new cells are
+combinational and need no match. Scan is compared in functional mode, as for
+release 1.1.

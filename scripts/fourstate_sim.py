@@ -13,6 +13,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+DESIGN = ROOT / "design.json"
 BUILD = ROOT / "build" / "checks"
 TESTBENCH = ROOT / "tests" / "fourstate" / "fourstate_tb.sv"
 ICG_MODEL = ROOT / "tests" / "fourstate" / "icg_model.v"
@@ -154,8 +155,18 @@ def netlist_cell_types(netlist):
     return types
 
 
+def set_design(name):
+    """Take the RTL from another design file, whose paths are relative to the root."""
+    global DESIGN
+    if name:
+        DESIGN = ROOT / name
+        if not DESIGN.is_file():
+            raise SystemExit(f"missing design file {DESIGN}")
+        say(f"design file {name}")
+
+
 def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(DESIGN.read_text())
     files = [ROOT / name for name in design["files"]]
     for path in files:
         if not path.is_file():
@@ -281,7 +292,9 @@ def main():
     parser.add_argument("--selftest", action="store_true",
                         help="simulate a copy with one output register's reset removed, which must fail")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
+    parser.add_argument("--design", help="design file that names the RTL and bench (default: design.json)")
     arguments = parser.parse_args()
+    set_design(arguments.design)
     name = "FOURSTATE SELFTEST" if arguments.selftest else "FOURSTATE"
     start = time.time()
 

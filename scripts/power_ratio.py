@@ -17,6 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import fourstate_sim  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
+DESIGN = ROOT / "design.json"
 BUILD = ROOT / "build" / "checks" / "power"
 POWER_TESTS = ROOT / "tests" / "power"
 DUMP_MODULE = POWER_TESTS / "power_dump.sv"
@@ -60,8 +61,19 @@ def watts(value):
 
 # Inputs
 
+def set_design(name):
+    """Take the bench and clock from another design file, and its RTL for the four-state helpers."""
+    global DESIGN
+    if name:
+        DESIGN = ROOT / name
+        if not DESIGN.is_file():
+            raise SystemExit(f"missing design file {DESIGN}")
+        fourstate_sim.set_design(name)
+        say(f"design file {name}")
+
+
 def bench_settings():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(DESIGN.read_text())
     bench = design["bench"]
     files = [ROOT / name for name in bench["files"]]
     for path in files:
@@ -74,7 +86,7 @@ def bench_settings():
 
 
 def clock_period():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(DESIGN.read_text())
     periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
     if len(periods) != 1:
         raise CheckFailure("design.json gives no period for clk")
@@ -579,9 +591,11 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check two broken inputs, which must fail")
     parser.add_argument("--work", help="folder for this check's files")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
+    parser.add_argument("--design", help="design file that names the RTL and bench (default: design.json)")
     parser.add_argument("--sessions", type=int, choices=[1, 2, 3], default=3,
                         help="sta sessions at a time, about 3 GB each")
     arguments = parser.parse_args()
+    set_design(arguments.design)
     name = "POWER SELFTEST" if arguments.selftest else "POWER"
     start = time.time()
 
