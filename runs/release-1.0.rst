@@ -282,3 +282,96 @@ Still open
 - ``runs/signoff.csv`` still holds run eco-1's figures: a release run
   cannot record, and no run of its own with ``--record`` was made.
 - The lock group was not applicable in the clean clone of runs 4 and 5.
+
+From the README
+---------------
+
+These details of the release stood in the README and are kept here.
+
+Time of run 4 by part: 3 h 43 min to the routed base database (its
+detailed-route step 1 h 47 min on 12 threads, 41.1 GB at its peak), 1 h 43
+min for the ECO stage (its detailed route 50 min on 12 threads, 39.7 GB at
+its peak) and 1 h 18 min for the command beside the own checks, with the
+release run, the views and their check beside them.
+
+Where each figure of the release comes from:
+
+====================================  =========================================
+Target                                Measured by
+====================================  =========================================
+Useful symbols, segment latency       sign-off, bench ``workload``
+Setup and hold                        sign-off slack
+Die area                              sign-off goals
+Starting utilization                  ``make check-floorplan-final``, 53.9% at
+                                      the floorplan
+Cells                                 sign-off size, 114,570 synthesised and
+                                      108,853 by the command's count
+Core clock insertion                  ``make check-clock-final``
+Skew and port registers               ``make check-clock-final`` and sign-off
+                                      clocks
+Clock transition at TT                sign-off clocks
+Gated flops and SLVT share            ``make check-shares``
+Idle and half-rate power              ``make check-power``
+Static IR drop                        sign-off ir, within the limit on both
+                                      rails
+Power at TT, workload                 sign-off power, 159.2 mW, of which 74.3
+                                      mW in the SRAMs' Liberty (estimate)
+====================================  =========================================
+
+The command ran both modes at SS, TT and FF with flat timing. Antenna is not
+applicable, since the kit has no antenna rules. The drc and lvs groups ran
+the kit's decks and passed with 0 violations, and the record group passed
+with every figure within 2% of ``runs/signoff.csv``.
+
+Coverage by the design's own testbench is 100% of lines and 99.1% of
+branches. The ordinary mutants check counts the clock-gate testbench too and
+caught 29 of 30 mutants and 20 of 20 control mutants. The release bar counts
+the own testbench alone, which catches 65% of the control mutants against
+70%. The bar is not a row in ``signoff/pending``, because a row there fails
+every ordinary run in which the clock-gate testbench meets the bar. A
+release fails on it until the command's proof can finish.
+
+Own checks, with the targets that they hold. Each has a selftest target that
+shows it failing on a bad input.
+
+=============================  ===============================  ===============================
+Check                          Target                           Result in run 4
+=============================  ===============================  ===============================
+Four-state reset (Icarus)      no unknown control output after  pass on the RTL and the final
+                               reset                            netlist
+Scan shift                     17 chains flush, QN inversion    pass
+                               allowed for
+Clock, final                   350 ps, 80 ps, gated against     pass, spread 4.9 ps
+                               free reported
+Clock wires                    every upper net on               fail, 1 of 44 nets at 87%
+                               ``clock_trunk``, at least 90%    (33.1 um), 97.7% of all their
+                               of its wire on M6 and M7         wire
+Floorplan, final               54% start, the plan's pin order  pass on the final database
+=============================  ===============================  ===============================
+
+``make views`` writes the views into ``build/views/`` from the final
+database (the ECO stage's ``6_final.odb`` with its SPEF and GDS), and none is
+committed:
+
+=====================================================  ===============================================
+View                                                   File
+=====================================================  ===============================================
+GDS with fill, the SRAMs as abstracts                  ``map_detector.gds``
+LEF abstract, supply pins on M9                        ``map_detector.lef``
+Liberty at SS and FF, each from a session with its     ``map_detector_ss.lib``, ``map_detector_ff.lib``
+corner alone
+Netlist with the scan chains                           ``map_detector.v``
+Extracted parasitics                                   ``map_detector.spef``
+Constraints of both modes as the sign-off reads them   ``map_detector_func.sdc``,
+                                                       ``map_detector_shift.sdc``
+=====================================================  ===============================================
+
+Size. The requirements' figure of about 48,000 cells was an estimate made
+before any synthesis. The first synthesis of the 32-lane design at 889 ps
+gave about 115,000 cells (114,578 in the frozen netlist, ``make synth``, unit
+table in ``cell_count.txt``). Each lane holds about 3,300 cells, 1,085 in the
+forward engine, 1,522 in the backward engine and 694 in the differential
+decoder. At 889 ps the adders and compare-selects are mapped for speed
+rather than area, and the design holds 15,522 flops, 13.5% of its cells. The
+32 lanes therefore account for about 105,600 cells, and the four lane groups,
+the segment control and the APB registers for the rest.

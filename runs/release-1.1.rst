@@ -314,3 +314,46 @@ Still open
   the loop corrects. Corrected after the release.
 - The release bar on control mutants (tool), and the three acceptances, as
   in release 1.0.
+
+From the README
+---------------
+
+These details of the release stood in the README and are kept here.
+
+Release 1.1 was to bring half-rate standard-cell power to at most 55% of
+full load and full load to at most 90 mW at TT, with idle still at most 15%
+and every target of the specification met as in release 1.0, with the same
+outline and testbench. Its RTL, synthesis, floorplan (72,900 um2 at 53.9%)
+and placement are release 1.0's, and its clock tree and ECO stage are new.
+
+``make signoff`` ran 6 h 45 min from its first start at 10:44 to its end at
+17:29, with its three restarts. Of the 156.9 mW of the sign-off's workload
+power, 74.3 mW is in the SRAMs' Liberty, an estimate. Run route-5 counts 43
+nets with the rule ``clock_trunk``, so the 7 nets that fail
+``check-clock-wires`` are 7 of 43.
+
+Both power targets of the release were missed after three different
+attempts, and the release goes out with its best figures, as the job allows.
+The figures of the first three rows are estimates at the tree stage:
+
+===========================================  ==========  ===========  ==================
+Attempt                                      Half rate   Full load    Outcome
+===========================================  ==========  ===========  ==================
+Gates at the leaves (run cts-5)              55.7%       93.3 mW      cts-6 followed
+Leaves over a whole level-3 region, level 3  55.4%       92.6 mW      released
+BUFx12f (run cts-6)
+Register relocation in the backward engine   55.9%       93.58 mW     withdrawn
+(run place-5)
+Release 1.1, final netlist and SPEF          55.2%       92.54 mW     target missed
+===========================================  ==========  ===========  ==================
+
+The relocation removed 576 flops but added 5,440 cells, and its logic rose by
+1.67 mW against 1.08 mW saved in the registers.
+
+What is left has two causes. In idle, the 704 registers on the free clock,
+mostly the lane groups' address and read pipelines and the segment
+controller's snapshot registers, still draw about 1.8 mW with their level
+buffers (run power-levels-1). At full load the registers and logic that
+follow the data (34.6 and 42.9 mW) are as in release 1.0, because the
+release changed the tree alone. Putting those registers behind the existing
+gates or a read-window gate is an RTL change, and the next cause to remove.
