@@ -377,6 +377,21 @@ check-clock-final:
 	  | tee $(CHECKS)/clock_final.txt
 	grep -q "^CLOCK CHECK PASS" $(CHECKS)/clock_final.txt
 
+# Time the port registers' D pins and the paths through the new cells
+# PATHS_RESULTS names the stage whose final database is timed, so the same
+# report can be written for release 1.1 (ECO_RESULTS) and for the edit.
+PATHS_RESULTS ?= $(ECO1_RESULTS)
+.PHONY: eco1-paths
+eco1-paths:
+	test -f $(PATHS_RESULTS)/6_final.odb && test -f $(PATHS_RESULTS)/6_final.spef
+	mkdir -p $(CHECKS)
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/scripts/eco1_paths.tcl \
+	  RUN_LOG_NAME_STEM=6_eco1_paths_$(notdir $(PATHS_RESULTS)) PATHS_ODB=$(PATHS_RESULTS)/6_final.odb \
+	  PATHS_SDC=$(PATHS_RESULTS)/6_final.sdc PATHS_SPEF=$(PATHS_RESULTS)/6_final.spef run
+	grep -E "^eco1 paths:|^Startpoint|^Endpoint|SDFH.*\\((MET|VIOLATED)\\)|slack \\(" \
+	  $(FLOW_WORK)/logs/asap7/map_detector/base/6_eco1_paths_$(notdir $(PATHS_RESULTS)).log \
+	  | tee $(CHECKS)/eco1_paths_$(notdir $(PATHS_RESULTS)).txt
+
 # The same figures at FF, reported only, for the integration notes
 .PHONY: clock-report-ff
 clock-report-ff:

@@ -74,13 +74,16 @@ the job allows.
 
 ## Building
 
-`make signoff` rebuilds every result from the committed files through the
-ECO stage to its GDS, then runs `signoff run signoff/map_detector.toml -j 6`
-and the own checks side by side, and fails if any of them failed. From an
-empty `build/` on 15 cores it took 6 h 45 min in run release-1.1 (from its
-first start, with three restarts) and 6 h 44 min in run release-1.0. Both
-detailed routes run on 12 threads, and in release 1.0 they peaked at 41.1 GB
-(base route, 1 h 47 min) and 39.7 GB (ECO, 50 min).
+`make signoff` rebuilds every result from the committed files: release
+1.1's flow and ECO stage to its final database, then the ECO 1 edit on that
+database and the synthesis of the patched RTL (`mk/eco1.mk`). It then runs
+`signoff run signoff/map_detector_eco1.toml -j 6` and the own checks on the
+edited database side by side, and fails if any of them failed. From an empty
+`build/` on 15 cores release 1.1's part took 6 h 45 min in run release-1.1
+(from its first start, with three restarts) and 6 h 44 min in run
+release-1.0. Every detailed route runs on 12 threads and peaks at about 40
+GB (41.1 GB in the base route of release 1.0), so only one can run at a
+time on a 48 GB machine.
 
 `build/` holds every result and is not committed. It may be a link, and the
 release runs linked it to an empty folder. Remove it to start from nothing.
@@ -91,10 +94,18 @@ git checkout 71bc6cd && make signoff    # release 1.1
 git checkout 2564099 && make signoff    # release 1.0
 ```
 
+ECO 1 keeps the main tree's RTL and testbench as release 1.1 has them, so
+`signoff lock` holds both to release 1.1. Its changes are patches in `eco/`
+(`symmetric_saturation.patch` by hand, `symmetric_saturation_cases.patch`
+written by `eco/make_cases_patch.sh`), which `make eco1-tree` applies to a
+copy in `build/eco1/tree/`. The ECO's configuration reads that copy through
+`eco/map_detector_eco1.json`.
+
 `.ci/run` updates the package lists, installs the Debian packages that CI
 needs and runs `make ci`. That target runs the function checks beside the
 flow through global placement, then the early, floorplan, macro, grid and own
-checks, and fails if any part failed. In a clean clone it passed in 32 min
+checks, and the ECO's patches with its design and bench groups
+(`make ci-eco1`), and fails if any part failed. In a clean clone it passed in 32 min
 15 s at commit 1fc3ad3 (run ci-1), over the aim of 20 minutes, because
 synthesis, floorplan and global placement take 29 minutes and the scan shift
 8 more.
@@ -102,7 +113,9 @@ synthesis, floorplan and global placement take 29 minutes and the scan shift
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | The flow stage by stage into `build/flow/`, each redone when the content of its inputs changes. `make cts` also reports the tree |
-| `make eco` | The ECO stage on the routed database, into `build/flow/results/asap7/map_detector/eco/` |
+| `make eco` | Release 1.1's ECO stage on the routed database, into `build/flow/results/asap7/map_detector/eco/` |
+| `make eco1`, `eco1-synth`, `eco1-tree` | The ECO 1 edit of release 1.1's final database into `.../eco1/`, the patched RTL's synthesis into `.../eco1_synth/`, the patched copy |
+| `make check-eco1-cases`, `check-eco1-model` | The patched copy's vectors against its model, and the model's self-test |
 | `make views`, `views-check` | The hand-off views into `build/views/`, each read back against the database |
 | `make power-doc POWER_RUN=...`, `pins-doc VIEWS_RUN=...`, `port-timing VIEWS_RUN=...` | The generated pages from the final database |
 | `python3 -m unittest discover -s model` | The reference model's self-test |
