@@ -276,6 +276,17 @@ is judged from the clock tree on. Overflow is that of the global route
      - 15,489 flops
      - 55%
      - route-5.rst
+   * - eco1-1
+     - f309ce6 and eco/ patches
+     - ECO 1 edit of release 1.1's final database (commit 1b3d575), sign-off on the ECO's configuration in a working build
+     - 30.8 (flow)
+     - 0
+     - +7.1 FF (flow)
+     - 0 (incremental global route)
+     - 0 (router)
+     - 15,489 flops, 192 cells added
+     - 53.9% (floorplan)
+     - eco1-1.rst
 
 ``signoff.csv`` holds the sign-off figures of run eco-1, with the seven
 figures of the placement, power and slack checks renewed from release 1.1's

@@ -16,6 +16,13 @@ whose enable is a register one stage ahead at the leaves, for half-rate and
 idle power (plan, section Clock tree), and its ECO stage is new. Each run
 record tells how its release was built and signed off.
 
+Release 1.2 takes one late change into release 1.1's layout as an ECO:
+L(u) at the FEC ports saturates to [-31, 31] in place of [-32, 31] (plan,
+section ECO 1: symmetric LLR saturation). Its edit, 192 cells on release
+1.1's final database, passed the ECO's sign-off in a working build (run
+eco1-1). Its clean build and release run are not done yet (run
+release-1.2), so release 1.1 is still the signed-off design.
+
 Release 1.1 is signed off: its `make signoff` ended SIGNOFF PASS. One own
 check, `check-clock-wires`, failed and is listed as missed after three
 attempts, and its release run failed on the control-mutant bar alone, a
@@ -23,45 +30,43 @@ tool item (section Tools).
 
 ## Targets
 
-Every figure is from the release run named in its column, which is `make
-signoff` at the release commit in a fresh clone. The power targets of
+Every figure of releases 1.0 and 1.1 is from the release run named in its
+column, which is `make signoff` at the release commit in a fresh clone. The
+figures of release 1.2 are from run eco1-1 in a working build, until its
+release run. The power targets of
 release 1.1 alone are in brackets.
 
-| Target | Limit | Release 1.0, 2564099, run [release-1.0](runs/release-1.0.rst) | Release 1.1, 71bc6cd, run [release-1.1](runs/release-1.1.rst) | Release 1.2 |
+| Target | Limit | Release 1.0, 2564099, run [release-1.0](runs/release-1.0.rst) | Release 1.1, 71bc6cd, run [release-1.1](runs/release-1.1.rst) | Release 1.2 (ECO 1), run [eco1-1](runs/eco1-1.rst), working build |
 |---|---|---|---|---|
-| Useful symbols per cycle | at least 28 | 28 | 28 | pending |
-| Segment latency | at most 512 cycles | 510 | 510 | pending |
-| Setup at SS, both modes | no violation | +27.3 ps in func (shift +2.56 ns) | +28.0 ps in func (shift +2.56 ns) | pending |
-| Hold at FF, TT and SS, both modes | no violation | +2.0, +16.9 and +30.7 ps | +7.1, +16.5 and +28.5 ps | pending |
-| Core clock insertion at SS | at most 350 ps | 276.5 to 331.8 ps | 273.5 to 332.7 ps | pending |
-| Core clock skew at SS (own check, sign-off) | at most 80 ps | 55.3 and 49.2 ps | 59.2 and 53.4 ps | pending |
-| Port registers about their mean (own check, sign-off) | within 44.45 ps | 38.1 and 16.4 ps | 34.3 and 27.6 ps | pending |
-| Clock transition at TT | at most 60 ps | 45.8 ps | 32.2 ps | pending |
-| Flops behind clock gates | at least 92% | 94.62% of 15,489 | 94.62% of 15,489 | pending |
-| SLVT share of cells | at most 28% | 1.07% of 123,226 | 1.65% of 123,437 | pending |
-| Idle standard-cell power | at most 15% of full load | 11.8% | 7.4% (6.86 mW) | pending |
-| Half-rate standard-cell power | at most 58% of full load (55%) | 57.8% | 55.2% (51.09 of 92.54 mW) | pending |
-| Full-load standard-cell power at TT | reported (at most 90 mW) | 94.51 mW | 92.54 mW | pending |
-| Power at TT, workload, sign-off | reported | 159.2 mW | 156.9 mW | pending |
-| Static IR drop | at most 2% per rail | 1.16% (8.1 mV) | 1.10% (7.7 mV) | pending |
-| Die area | 72,900 um2 (270 um square) | 72,900 um2 | 72,900 um2 | pending |
-| Starting utilization | 54% | 53.9% at the floorplan | 53.9% (same floorplan) | pending |
-| Cells in synthesis | at most 1.5 times the planned 230,000 | 114,570 (108,853 by the command's count) | 114,570 (release 1.0's netlist) | pending |
-| `make signoff` | SIGNOFF PASS and every own check passed | SIGNOFF PASS, `check-clock-wires` failed | SIGNOFF PASS, `check-clock-wires` failed | pending |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL on control mutants | SIGNOFF FAIL on control mutants | pending |
+| Useful symbols per cycle | at least 28 | 28 | 28 | 28 |
+| Segment latency | at most 512 cycles | 510 | 510 | 510 |
+| Setup at SS, both modes | no violation | +27.3 ps in func (shift +2.56 ns) | +28.0 ps in func (shift +2.56 ns) | +27.7 ps in func (shift +2.56 ns) |
+| Hold at FF, TT and SS, both modes | no violation | +2.0, +16.9 and +30.7 ps | +7.1, +16.5 and +28.5 ps | +7.1, +16.5 and +28.5 ps |
+| Core clock insertion at SS | at most 350 ps | 276.5 to 331.8 ps | 273.5 to 332.7 ps | 273.5 to 332.7 ps |
+| Core clock skew at SS (own check, sign-off) | at most 80 ps | 55.3 and 49.2 ps | 59.2 and 53.4 ps | 59.2 and 53.4 ps |
+| Port registers about their mean (own check, sign-off) | within 44.45 ps | 38.1 and 16.4 ps | 34.3 and 27.6 ps | 34.3 and 27.6 ps |
+| Clock transition at TT | at most 60 ps | 45.8 ps | 32.2 ps | 32.2 ps |
+| Flops behind clock gates | at least 92% | 94.62% of 15,489 | 94.62% of 15,489 | 94.62% of 15,489 |
+| SLVT share of cells | at most 28% | 1.07% of 123,226 | 1.65% of 123,437 | 1.65% of 123,629 |
+| Idle standard-cell power | at most 15% of full load | 11.8% | 7.4% (6.86 mW) | 7.4% (6.86 mW) |
+| Half-rate standard-cell power | at most 58% of full load (55%) | 57.8% | 55.2% (51.09 of 92.54 mW) | 55.2% (51.12 of 92.62 mW) |
+| Full-load standard-cell power at TT | reported (at most 90 mW) | 94.51 mW | 92.54 mW | 92.62 mW |
+| Power at TT, workload, sign-off | reported | 159.2 mW | 156.9 mW | 156.9 mW |
+| Static IR drop | at most 2% per rail | 1.16% (8.1 mV) | 1.10% (7.7 mV) | 1.10% (7.7 mV) |
+| Die area | 72,900 um2 (270 um square) | 72,900 um2 | 72,900 um2 | 72,900 um2 |
+| Starting utilization | 54% | 53.9% at the floorplan | 53.9% (same floorplan) | 53.9% (same floorplan) |
+| Cells in synthesis | at most 1.5 times the planned 230,000 | 114,570 (108,853 by the command's count) | 114,570 (release 1.0's netlist) | 114,570 (release 1.0's netlist) |
+| `make signoff` | SIGNOFF PASS and every own check passed | SIGNOFF PASS, `check-clock-wires` failed | SIGNOFF PASS, `check-clock-wires` failed | SIGNOFF PASS in a working build, `check-clock-wires` failed; clean run pending |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL on control mutants | SIGNOFF FAIL on control mutants | not run yet |
 
 Of the workload power, 74.3 mW in both releases is in the SRAMs' Liberty and
 is an estimate.
 
 ## Closed and open
 
-| Closed in release 1.1 | Run |
-|---|---|
-| Clock power by tree level (`make clock-power-levels`), which found most of the idle clock power in the leaves | power-levels-1 |
-| Gates at the leaves, reviewed in the design review (section Leaf gate and relocation review) | cts-5, cts-6 |
-| The four known faults of the ECO stage and the two that its first run on release 1.1 found | eco-2 |
-
-A target missed after three attempts is released with its best figure, as
+Release 1.1 closed the clock power by tree level (run power-levels-1), the
+gates at the leaves (runs cts-5 and cts-6) and the faults of the ECO stage
+(run eco-2). A target missed after three attempts is released with its best figure, as
 the job allows.
 
 | Open | Best figure | Run |
@@ -75,15 +80,12 @@ the job allows.
 ## Building
 
 `make signoff` rebuilds every result from the committed files: release
-1.1's flow and ECO stage to its final database, then the ECO 1 edit on that
-database and the synthesis of the patched RTL (`mk/eco1.mk`). It then runs
-`signoff run signoff/map_detector_eco1.toml -j 6` and the own checks on the
-edited database side by side, and fails if any of them failed. From an empty
-`build/` on 15 cores release 1.1's part took 6 h 45 min in run release-1.1
-(from its first start, with three restarts) and 6 h 44 min in run
-release-1.0. Every detailed route runs on 12 threads and peaks at about 40
-GB (41.1 GB in the base route of release 1.0), so only one can run at a
-time on a 48 GB machine.
+1.1's flow and ECO stage to its final database, the ECO 1 edit on it and the
+patched RTL's synthesis (`mk/eco1.mk`). It then runs `signoff run
+signoff/map_detector_eco1.toml -j 6` and the own checks side by side, and
+fails if any of them failed. Release 1.1's part took 6 h 45 min from an
+empty `build/` on 15 cores (run release-1.1). Every detailed route runs on
+12 threads and peaks at about 40 GB, so only one can run at a time.
 
 `build/` holds every result and is not committed. It may be a link, and the
 release runs linked it to an empty folder. Remove it to start from nothing.
@@ -105,21 +107,17 @@ copy in `build/eco1/tree/`. The ECO's configuration reads that copy through
 needs and runs `make ci`. That target runs the function checks beside the
 flow through global placement, then the early, floorplan, macro, grid and own
 checks, and the ECO's patches with its design and bench groups
-(`make ci-eco1`), and fails if any part failed. In a clean clone it passed in 32 min
-15 s at commit 1fc3ad3 (run ci-1), over the aim of 20 minutes, because
-synthesis, floorplan and global placement take 29 minutes and the scan shift
-8 more.
+(`make ci-eco1`), and fails if any part failed. In a clean clone it passed
+in 32 min 15 s at commit 1fc3ad3 (run ci-1).
 
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | The flow stage by stage into `build/flow/`, each redone when the content of its inputs changes. `make cts` also reports the tree |
 | `make eco` | Release 1.1's ECO stage on the routed database, into `build/flow/results/asap7/map_detector/eco/` |
 | `make eco1`, `eco1-synth`, `eco1-tree` | The ECO 1 edit of release 1.1's final database into `.../eco1/`, the patched RTL's synthesis into `.../eco1_synth/`, the patched copy |
-| `make check-eco1-cases`, `check-eco1-model` | The patched copy's vectors against its model, and the model's self-test |
 | `make views`, `views-check` | The hand-off views into `build/views/`, each read back against the database |
 | `make power-doc POWER_RUN=...`, `pins-doc VIEWS_RUN=...`, `port-timing VIEWS_RUN=...` | The generated pages from the final database |
-| `python3 -m unittest discover -s model` | The reference model's self-test |
-| `python3 model/gen_cases.py --check` | Compares `tests/cases/` with the model |
+| `python3 -m unittest discover -s model`, `python3 model/gen_cases.py --check` | The model's self-test, and `tests/cases/` against the model (`make check-eco1-model`, `check-eco1-cases` for the patched copy) |
 
 ## Tools
 
@@ -134,29 +132,22 @@ runs and has a selftest target that must fail on a bad input
 (`make check-own-selftest`, `check-power-selftest`, `check-clock-selftest`,
 `check-clock-wires-selftest`, `check-floorplan-selftest`).
 
-| Own check | Command |
-|---|---|
-| Four-state reset simulation (Icarus), scan shift through every chain, gated-flop and SLVT shares | `make check-own`, or `check-fourstate`, `check-scan`, `check-shares` |
-| Idle and half-rate power against full load | `make check-power` |
-| Clock insertion and skew on the routed tree | `make check-clock-final` |
-| Upper clock nets on M6 and M7 | `make check-clock-wires` |
-| Utilization, pin order and sides | `make check-floorplan-final` |
+The own checks are `make check-fourstate`, `check-scan` and `check-shares`
+(or `check-own`), `check-power`, `check-clock-final`, `check-clock-wires`
+and `check-floorplan-final`.
 
 A fault of the command is marked tool. The one such item is the release bar
-on control mutants, which counts the design's own testbench alone. The seven
-mutants that this testbench misses hold a clock-gate enable or its reset
-value on and change no port. The command's proof would set them aside, but
-it is cut off after 20 s of CPU (run mutants-release), so a release fails on
-the bar until the proof can finish. The clock-gate testbench catches all
-seven and stands in for the proof. The item has no row in `signoff/pending`,
-because a row there fails every ordinary run in which the clock-gate
-testbench meets the bar.
+on control mutants, which counts the design's own testbench alone: its seven
+misses hold a clock-gate enable on and change no port, and the command's
+proof of that is cut off after 20 s of CPU (run mutants-release). The
+clock-gate testbench catches all seven and stands in for the proof. The item
+has no row in `signoff/pending`, since such a row fails every ordinary run
+in which the clock-gate testbench meets the bar.
 
 ## Hand-off
 
-The hand-off is for chip integration and the two neighbours, and the project
-records no acceptance itself. What each owner must confirm is in the
-integration notes, section Acceptance. Note that the Liberty views carry no
+What each owner must confirm is in the integration notes, section
+Acceptance. Note that the Liberty views carry no
 on-chip variation. With the functional derates the block's own arcs are up to 27.9
 ps worse at SS on release 1.1 (30.8 ps on release 1.0), and `make
 views-check` prints the gap.
@@ -168,8 +159,8 @@ views-check` prints the gap.
 - [Interface](doc/interface.rst): ports, registers, framing, output timing
   and resets.
 - [Pins](doc/pins.rst), [port timing](doc/port_timing.rst) and
-  [power](doc/power.rst): generated pages, all three from run release-1.1's
-  database.
+  [power](doc/power.rst): generated pages, pins and power from run
+  eco1-1's database, port timing from run release-1.1's.
 - [Design review](doc/design_review.rst): the faults found in the plan and
   their fixes.
 - [Integration](doc/integration.rst): notes for chip integration and the two
