@@ -533,6 +533,23 @@ OUTPUT_SHIFT can reach.
        lane and dimension at s = 7 (output 0), and 64 and 126 (output 1).
        The model's self-test checks the bound by brute force.
      - Bench saturation run, model self-test ``OutputReachTest``
+   * - ECO-10
+     - low
+     - A mutant survived in release 1.1's run and in run eco1-1: the APB
+       reset of ``u_settings_sync.u_error_sync`` held off. Only STATUS bit
+       1 shows it, in the reads whose data is taken in the first two
+       ``pclk`` edges after an APB reset while the core flag is set (the
+       framing run read 00000003 there, against 00000001). The interface
+       specification allowed both, since it said that a read shows the core
+       flag of two to three cycles earlier and also that ``presetn``
+       returns the registers to their reset values.
+     - The interface specification, section APB registers, says that
+       ``presetn`` empties the synchroniser, so the first read after an APB
+       reset gives 0 in bit 1. The patched testbench's framing run checks
+       that read. Shown to fail on the mutant applied by hand (``BENCH FAIL
+       STATUS reads 00000003 in the first access after presetn``) and to
+       pass on the design.
+     - Bench framing run, sign-off mutants on the patched copy
 
 The review also checked the following and found no fault. The gate-level
 formula, applied after release 1.1's clamp, equals the new clamp for every

@@ -173,7 +173,10 @@ transfers) sets it, a core reset clears it, and a write of 1 to STATUS bit 1
 clears it once that request has crossed to the core. If a framing event and
 the clear reach the core in the same cycle, the flag stays set. The flag's
 level reaches STATUS through a two-flop synchroniser, so a read shows the core
-flag of two to three ``pclk`` cycles earlier.
+flag of two to three ``pclk`` cycles earlier. ``presetn`` empties the
+synchroniser, so after an APB reset STATUS bit 1 reads 0, its reset value,
+until the synchroniser has filled again. A read in the first access after
+the APB reset therefore gives 0 there, even while the core flag is set.
 
 Settings crossing
 -----------------

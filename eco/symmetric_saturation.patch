@@ -1,10 +1,8 @@
 ECO 1: symmetric LLR saturation (the decoder clamp, the model and its tests, the testbench and the cases README)
 
-diff --git a/model/gen_cases.py b/model/gen_cases.py
-index cb6c76c..72e180d 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -98,8 +98,8 @@ def build(case):
+@@ -98,8 +98,8 @@
      files = {"params.txt": params, "in.hex": "".join(inputs), "out.hex": "".join(outputs)}
      stats = {
          "llrs": sum(values.values()),
@@ -15,7 +13,7 @@ index cb6c76c..72e180d 100644
          "zero": values[0],
          "errors": errors,
          "step_clamps": model.events["step_clamp"],
-@@ -114,7 +114,7 @@ def summary(case, stats):
+@@ -114,7 +114,7 @@
      llrs = stats["llrs"]
      lines = [
          f"  {case.name}: {llrs} LLRs on enabled lanes, range {stats['range'][0]} to {stats['range'][1]}",
@@ -24,11 +22,9 @@ index cb6c76c..72e180d 100644
          f"    sign errors against the info bits: {stats['errors']} ({stats['errors'] / llrs:.2e})",
          f"    clipped samples: {stats['clipped']} of {stats['samples']}, step clamps: {stats['step_clamps']}",
      ]
-diff --git a/model/map_model.py b/model/map_model.py
-index 9cdb509..16e2d5f 100644
 --- a/model/map_model.py
 +++ b/model/map_model.py
-@@ -19,6 +19,7 @@ STEP_BITS = 10
+@@ -19,6 +19,7 @@
  LLR_D_BITS = 10
  LLR_U_BITS = 10
  OUT_BITS = 6
@@ -36,7 +32,7 @@ index 9cdb509..16e2d5f 100644
  
  # Event counts for the tests and the case generator. The model only adds to
  # them, so call reset_events() before a run that you want to count.
-@@ -128,8 +129,9 @@ def round_shift(value, shift):
+@@ -128,8 +129,9 @@
      return total >> shift
  
  
@@ -47,11 +43,9 @@ index 9cdb509..16e2d5f 100644
      if result != value:
          events["output_clamp"] += 1
      return result
-diff --git a/model/test_model.py b/model/test_model.py
-index 28fbc48..ea166a2 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -138,11 +138,44 @@ class RoundingTest(unittest.TestCase):
+@@ -138,11 +138,44 @@
  
      def test_output_saturation(self):
          self.assertEqual(model.saturate_output(model.round_shift(200, 0)), 31)
@@ -99,7 +93,7 @@ index 28fbc48..ea166a2 100644
      def test_zero_input_gives_zero(self):
          self.assertEqual(model.info_llr(0, -100), 0)
          self.assertEqual(model.info_llr(55, 0), 0)
-@@ -150,6 +183,29 @@ class RoundingTest(unittest.TestCase):
+@@ -150,6 +183,29 @@
          self.assertEqual(model.info_llr(-7, 3), -3)
  
  
@@ -129,11 +123,9 @@ index 28fbc48..ea166a2 100644
  class FramingTest(unittest.TestCase):
      lanes = 4
  
-diff --git a/rtl/diff_decoder.sv b/rtl/diff_decoder.sv
-index 416a585..c1a3df9 100644
 --- a/rtl/diff_decoder.sv
 +++ b/rtl/diff_decoder.sv
-@@ -14,7 +14,7 @@ module diff_decoder import map_pkg::*; (
+@@ -14,7 +14,7 @@
  );
  
    localparam logic signed [LLR_WIDTH-1:0] OUTPUT_MAX = LLR_WIDTH'(2 ** (OUTPUT_WIDTH - 1) - 1);
@@ -142,7 +134,7 @@ index 416a585..c1a3df9 100644
  
    logic decoding;
    logic decode_clk;
-@@ -85,7 +85,8 @@ module diff_decoder import map_pkg::*; (
+@@ -85,7 +85,8 @@
        rounded <= flip ? half_wide - smaller_wide : smaller_wide + half_wide;
      end
  
@@ -152,11 +144,9 @@ index 416a585..c1a3df9 100644
      assign shifted = rounded >>> shift;
  
      assign limited = (shifted > OUTPUT_MAX) ? OUTPUT_MAX[OUTPUT_WIDTH-1:0] : (shifted < OUTPUT_MIN) ? OUTPUT_MIN[OUTPUT_WIDTH-1:0] : shifted[OUTPUT_WIDTH-1:0];
-diff --git a/tb/map_detector_tb.sv b/tb/map_detector_tb.sv
-index 93cd9ff..a7e0cf0 100644
 --- a/tb/map_detector_tb.sv
 +++ b/tb/map_detector_tb.sv
-@@ -156,12 +156,16 @@ module map_detector_tb;
+@@ -156,12 +156,16 @@
    int model_da [SEG_LEN];
    int model_db [SEG_LEN];
    int model_ld [SEG_LEN];
@@ -173,7 +163,7 @@ index 93cd9ff..a7e0cf0 100644
    function automatic int maximum(input int a, input int b);
      return (a > b) ? a : b;
    endfunction
-@@ -220,14 +224,17 @@ module map_detector_tb;
+@@ -220,14 +224,17 @@
                      - maximum(model_da[k], model_db[k]);
  
      // soft differential decoder
@@ -194,7 +184,7 @@ index 93cd9ff..a7e0cf0 100644
      end
    endfunction
  
-@@ -1018,6 +1025,15 @@ module map_detector_tb;
+@@ -1018,6 +1025,15 @@
      end
  
      j = int'(cycle - slot_first[slot]);
@@ -210,7 +200,7 @@ index 93cd9ff..a7e0cf0 100644
      if (lenient) begin
        matched = (seen_i === '0 && seen_q === '0);
        for (int c = 0; c < slot_candidates[slot]; c++)
-@@ -1626,7 +1642,8 @@ module map_detector_tb;
+@@ -1626,7 +1642,8 @@
      int first;
      logic [31:0] enable;
      string folder;
@@ -220,7 +210,18 @@ index 93cd9ff..a7e0cf0 100644
      fd = $fopen({folder, "/params.txt"}, "r");
      if (fd == 0)
        fail($sformatf("cannot open %s/params.txt", folder));
-@@ -1946,6 +1963,67 @@ module map_detector_tb;
+@@ -1927,6 +1944,10 @@
+     expect_error_flag(1'b1);
+     apb_reset_pulse(4);
+     apb_read(ADDR_STATUS, value);
++
++    // check that presetn emptied the error synchroniser
++    if (value[1] !== 1'b0)
++      fail($sformatf("STATUS reads %h in the first access after presetn, expected FRAMING_ERROR at its reset value 0", value));
+     expect_error_flag(1'b1);
+     clear_error();
+     expect_error_flag(1'b0);
+@@ -1946,6 +1967,67 @@
      expect_segments(first, 8);
    endtask
  
@@ -288,7 +289,7 @@ index 93cd9ff..a7e0cf0 100644
    // The step clamp cannot act, since from the zero start every metric stays within
    // -64 to 63. This run covers the widest branch metrics and the output clamp.
    task automatic test_saturation();
-@@ -1967,8 +2045,21 @@ module map_detector_tb;
+@@ -1967,8 +2049,21 @@
        end
        push_segment(0, 0, 1'b0);
      end
@@ -311,11 +312,9 @@ index 93cd9ff..a7e0cf0 100644
      say($sformatf("metrics within %0d to %0d, step clamp acted %0d times, output clamp %0d times",
                    model_metric_low, model_metric_high, model_step_clamps, model_output_clamps));
      if (model_output_clamps == 0)
-diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 1a90f78..8bffa68 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -30,7 +30,7 @@ Case          h    s    Segments  LANE_ENABLE   A    Noise  Output on enabled la
+@@ -30,7 +30,7 @@
  nominal       20   2    4         0xFFFFFFFF    20   8      -15 to 15, 104 zeros of 57,344
  saturation    100  0    2         0xFFFFFFFF    30   12     31 on every beat
  shift7        12   7    2         0xA5A5F00F    30   6      0 or 1
@@ -324,7 +323,7 @@ index 1a90f78..8bffa68 100644
  ============  ===  ===  ========  ============  ===  =====  =================================
  
  Note that the 8-bit clamp of the trellis step never acts in any case. From a
-@@ -42,6 +42,12 @@ metrics are negative and both recursions stay at 0. Every L(d) is then
+@@ -42,6 +42,12 @@
  branch metrics and the output saturation. ``clipping`` covers the output
  saturation on both sides with 18.5% of the samples clipped.
  

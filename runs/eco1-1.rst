@@ -171,4 +171,10 @@ Not run or open
 - ``signoff run --release`` on the ECO's configuration was not run. The
   control-mutant bar stands at 65.0% by the design's own testbench, as in
   release 1.1, so the release bar is expected to fail on it as before.
-- Survivor 5 has no test that catches it yet.
+- Survivor 5 now has a test (design review, finding ECO-10), in the
+  patched testbench's framing run, after the interface specification was
+  made to say that the first read after an APB reset gives 0 in STATUS bit
+  1. ``signoff run signoff/map_detector_eco1.toml --only mutants -j 3`` on
+  the patched copy with that test then caught all 30 of the draw over all
+  modules by the design's own testbench, and 65.0% of the control draw, as
+  before. The full sign-off above ran on the bench before that test.
