@@ -62,14 +62,11 @@ def watts(value):
 # Inputs
 
 def set_design(name):
-    """Take the bench and clock from another design file, and its RTL for the four-state helpers."""
+    """Take the bench, clock and RTL from another design file, as the four-state helpers do."""
     global DESIGN
     if name:
-        DESIGN = ROOT / name
-        if not DESIGN.is_file():
-            raise SystemExit(f"missing design file {DESIGN}")
         fourstate_sim.set_design(name)
-        say(f"design file {name}")
+        DESIGN = fourstate_sim.DESIGN
 
 
 def bench_settings():
