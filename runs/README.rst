@@ -287,6 +287,17 @@ is judged from the clock tree on. Overflow is that of the global route
      - 15,489 flops, 192 cells added
      - 53.9% (floorplan)
      - eco1-1.rst
+   * - release-1.2
+     - f309ce6 and eco/ patches
+     - clean build of release 1.2, in progress: release 1.1's stages rebuilt to the routed base (equal to release 1.1's byte for byte)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router)
+     - 15,489 flops
+     - 53.9% (floorplan)
+     - release-1.2.rst
 
 ``signoff.csv`` holds the sign-off figures of run eco-1, with the seven
 figures of the placement, power and slack checks renewed from release 1.1's

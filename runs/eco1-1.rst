@@ -142,7 +142,20 @@ The hand-off views were written from the ECO's database and ``make
 views-check`` passed every part (LEF, Liberty arcs within 1 ps at SS and
 FF, netlist, SDC, SPEF and GDS). ``make pins-doc VIEWS_RUN=eco1-1`` wrote
 ``doc/pins.rst`` again, and only its run name changed, because the pins are
-frozen. ``make power-doc POWER_RUN=eco1-1`` wrote ``doc/power.rst``.
+frozen. ``make power-doc POWER_RUN=eco1-1`` wrote ``doc/power.rst``, and
+``make port-timing VIEWS_RUN=eco1-1`` wrote ``doc/port_timing.rst``: lane
+inputs +27.7 ps of setup at SS and +11.5 ps of hold at FF, LLR outputs
++155.0 and +42.2 ps (release 1.1: +28.0, +11.5, +155.4 and +42.2 ps).
+
+The ``pclk`` tree moved although the edit does not touch it. Its insertion
+at SS went from 130.0 to 142.7 ps (mean 138.4) in release 1.1 to 129.6 to
+140.7 ps (mean 136.7), and the DEF of the two final databases differs in the
+wires of ``pclk`` and ``clknet_0_pclk``, the tree's root net, which carries
+a non-default rule. The route session reads every wire with such a rule
+back at its full width (``flow/wide_wires.tcl``) before the detailed route,
+which touched 45 wires here, so the root net was most likely laid again
+there. That was not confirmed, and the ``clk`` figures (insertion, skew and
+the clock wires) did not move.
 
 Failed try
 ----------

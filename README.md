@@ -149,7 +149,7 @@ in which the clock-gate testbench meets the bar.
 What each owner must confirm is in the integration notes, section
 Acceptance. Note that the Liberty views carry no
 on-chip variation. With the functional derates the block's own arcs are up to 27.9
-ps worse at SS on release 1.1 (30.8 ps on release 1.0), and `make
+ps worse at SS on release 1.1 and in run eco1-1 (30.8 ps on release 1.0), and `make
 views-check` prints the gap.
 
 ## Documents
@@ -159,8 +159,8 @@ views-check` prints the gap.
 - [Interface](doc/interface.rst): ports, registers, framing, output timing
   and resets.
 - [Pins](doc/pins.rst), [port timing](doc/port_timing.rst) and
-  [power](doc/power.rst): generated pages, pins and power from run
-  eco1-1's database, port timing from run release-1.1's.
+  [power](doc/power.rst): generated pages, all three from run eco1-1's
+  database.
 - [Design review](doc/design_review.rst): the faults found in the plan and
   their fixes.
 - [Integration](doc/integration.rst): notes for chip integration and the two
