@@ -479,7 +479,8 @@ OUTPUT_SHIFT can reach.
        the four-state check and the views read the ECO's results and the
        patched design file. CI applies the patches and runs the ECO's design
        and bench groups (``make ci-eco1``).
-     - ``make signoff`` and ``make ci`` (run eco1-1)
+     - The command on the ECO's configuration and ``make signoff-own``
+       (run eco1-1), ``make ci-eco1`` in a fresh clone
    * - ECO-4
      - medium
      - The make stage named two patches that did not exist yet, so ``make
