@@ -289,13 +289,13 @@ is judged from the clock tree on. Overflow is that of the global route
      - eco1-1.rst
    * - release-1.2
      - f309ce6 and eco/ patches
-     - clean build of release 1.2, in progress: release 1.1's stages rebuilt to the routed base (equal to release 1.1's byte for byte)
-     - not run
-     - not run
-     - not run
+     - clean build of release 1.2 at commit 84de944: release 1.1's routed base and final database rebuilt byte for byte, ECO 1 (final database equal to run eco1-1's), make signoff and the release run
+     - +27.7 (sign-off)
      - 0
-     - 0 (router)
-     - 15,489 flops
+     - +7.1 FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 15,489 flops, 192 cells added
      - 53.9% (floorplan)
      - release-1.2.rst
 

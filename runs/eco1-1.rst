@@ -191,3 +191,11 @@ Not run or open
   the patched copy with that test then caught all 30 of the draw over all
   modules by the design's own testbench, and 65.0% of the control draw, as
   before. The full sign-off above ran on the bench before that test.
+
+Afterwards
+----------
+
+Release 1.2's clean build (run release-1.2) rebuilt this run's final
+database byte for byte (``eco1/6_final.odb``, SHA-256 d9b08798ea37...), and
+its full sign-off then ran on the patched bench with the check of finding
+ECO-10.

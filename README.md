@@ -8,7 +8,7 @@ two 6-bit info-bit LLRs per useful symbol to the FEC, 28 useful symbols per
 cycle at 1.125 GHz. It is one flat level on ASAP7, with its settings written
 over APB on an asynchronous 250 MHz clock.
 
-![Routed layout](runs/release-1.1.png)
+![Routed layout](runs/release-1.2.png)
 
 Release 1.1 (commit 71bc6cd) keeps the RTL, synthesis, floorplan and
 placement of release 1.0 (commit 2564099). Its clock tree puts the gates
@@ -16,27 +16,27 @@ whose enable is a register one stage ahead at the leaves, for half-rate and
 idle power (plan, section Clock tree), and its ECO stage is new. Each run
 record tells how its release was built and signed off.
 
-Release 1.2 takes one late change into release 1.1's layout as an ECO:
-L(u) at the FEC ports saturates to [-31, 31] in place of [-32, 31] (plan,
-section ECO 1: symmetric LLR saturation). Its edit, 192 cells on release
-1.1's final database, passed the ECO's sign-off in a working build (run
-eco1-1). Its clean build and release run are not done yet (run
-release-1.2), so release 1.1 is still the signed-off design.
+Release 1.2 (commit 84de944) takes one late change into release 1.1's
+layout as an ECO: L(u) at the FEC ports saturates to [-31, 31] in place of
+[-32, 31] (plan, section ECO 1: symmetric LLR saturation). Its edit adds 192
+cells to release 1.1's final database, which its clean build rebuilt byte
+for byte (run release-1.2).
 
-Release 1.1 is signed off: its `make signoff` ended SIGNOFF PASS. One own
-check, `check-clock-wires`, failed and is listed as missed after three
-attempts, and its release run failed on the control-mutant bar alone, a
-tool item (section Tools).
+Release 1.2 is signed off, and is the release for chip integration: its
+`make signoff` ended SIGNOFF PASS on the ECO's configuration. As in release
+1.1, one own check, `check-clock-wires`, failed and is listed as missed
+after three attempts, and the release run failed on the control-mutant bar
+alone, a tool item (section Tools). Release 1.1 was signed off the same
+way.
 
 ## Targets
 
 Every figure of releases 1.0 and 1.1 is from the release run named in its
-column, which is `make signoff` at the release commit in a fresh clone. The
-figures of release 1.2 are from run eco1-1 in a working build, until its
-release run. The power targets of
-release 1.1 alone are in brackets.
+column, which is `make signoff` at the release commit in a fresh clone.
+Release 1.2's final database is that of run eco1-1 byte for byte. The power
+targets of release 1.1 alone are in brackets.
 
-| Target | Limit | Release 1.0, 2564099, run [release-1.0](runs/release-1.0.rst) | Release 1.1, 71bc6cd, run [release-1.1](runs/release-1.1.rst) | Release 1.2 (ECO 1), run [eco1-1](runs/eco1-1.rst), working build |
+| Target | Limit | Release 1.0, 2564099, run [release-1.0](runs/release-1.0.rst) | Release 1.1, 71bc6cd, run [release-1.1](runs/release-1.1.rst) | Release 1.2 (ECO 1), 84de944, run [release-1.2](runs/release-1.2.rst) |
 |---|---|---|---|---|
 | Useful symbols per cycle | at least 28 | 28 | 28 | 28 |
 | Segment latency | at most 512 cycles | 510 | 510 | 510 |
@@ -55,9 +55,9 @@ release 1.1 alone are in brackets.
 | Static IR drop | at most 2% per rail | 1.16% (8.1 mV) | 1.10% (7.7 mV) | 1.10% (7.7 mV) |
 | Die area | 72,900 um2 (270 um square) | 72,900 um2 | 72,900 um2 | 72,900 um2 |
 | Starting utilization | 54% | 53.9% at the floorplan | 53.9% (same floorplan) | 53.9% (same floorplan) |
-| Cells in synthesis | at most 1.5 times the planned 230,000 | 114,570 (108,853 by the command's count) | 114,570 (release 1.0's netlist) | 114,570 (release 1.0's netlist) |
-| `make signoff` | SIGNOFF PASS and every own check passed | SIGNOFF PASS, `check-clock-wires` failed | SIGNOFF PASS, `check-clock-wires` failed | SIGNOFF PASS in a working build, `check-clock-wires` failed; clean run pending |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL on control mutants | SIGNOFF FAIL on control mutants | not run yet |
+| Cells in synthesis | at most 1.5 times the planned 230,000 | 114,570 (108,853 by the command's count) | 114,570 (release 1.0's netlist) | 114,570 (release 1.0's netlist), 192 added by the ECO |
+| `make signoff` | SIGNOFF PASS and every own check passed | SIGNOFF PASS, `check-clock-wires` failed | SIGNOFF PASS, `check-clock-wires` failed | SIGNOFF PASS, `check-clock-wires` failed |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL on control mutants | SIGNOFF FAIL on control mutants | SIGNOFF FAIL on control mutants |
 
 Of the workload power, 74.3 mW in both releases is in the SRAMs' Liberty and
 is an estimate.
@@ -84,14 +84,19 @@ the job allows.
 patched RTL's synthesis (`mk/eco1.mk`). It then runs `signoff run
 signoff/map_detector_eco1.toml -j 6` and the own checks side by side, and
 fails if any of them failed. Release 1.1's part took 6 h 45 min from an
-empty `build/` on 15 cores (run release-1.1). Every detailed route runs on
-12 threads and peaks at about 40 GB, so only one can run at a time.
+empty `build/` on 15 cores (run release-1.1), and ECO 1 with the sign-off
+adds about 3 h (run release-1.2). Every detailed route runs on 12 threads
+and peaks at about 40 GB, so only one can run at a time. The command holds
+about 10 GB and one DRC session of its routing group up to 13 GB: two
+sign-off runs side by side with the power check's compile ran a 47 GB
+machine out of memory (run release-1.2).
 
 `build/` holds every result and is not committed. It may be a link, and the
 release runs linked it to an empty folder. Remove it to start from nothing.
 To rebuild a release, check out its commit in a fresh clone:
 
 ```
+git checkout 84de944 && make signoff    # release 1.2
 git checkout 71bc6cd && make signoff    # release 1.1
 git checkout 2564099 && make signoff    # release 1.0
 ```
@@ -149,7 +154,7 @@ in which the clock-gate testbench meets the bar.
 What each owner must confirm is in the integration notes, section
 Acceptance. Note that the Liberty views carry no
 on-chip variation. With the functional derates the block's own arcs are up to 27.9
-ps worse at SS on release 1.1 and in run eco1-1 (30.8 ps on release 1.0), and `make
+ps worse at SS on releases 1.1 and 1.2 (30.8 ps on release 1.0), and `make
 views-check` prints the gap.
 
 ## Documents
@@ -159,8 +164,8 @@ views-check` prints the gap.
 - [Interface](doc/interface.rst): ports, registers, framing, output timing
   and resets.
 - [Pins](doc/pins.rst), [port timing](doc/port_timing.rst) and
-  [power](doc/power.rst): generated pages, all three from run eco1-1's
-  database.
+  [power](doc/power.rst): generated pages, all three from release 1.2's
+  database (run release-1.2).
 - [Design review](doc/design_review.rst): the faults found in the plan and
   their fixes.
 - [Integration](doc/integration.rst): notes for chip integration and the two
