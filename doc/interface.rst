@@ -146,7 +146,8 @@ extended until the reset has ended. A write takes effect at the ``pclk`` edge
 that ends its access phase. ``prdata`` carries the read value in the access
 phase of a read and is 0 at all other times. ``pslverr`` is 1 in the access
 phase of an access to an address not in the table below, which reads 0 and
-writes nothing. Reserved bits read 0 and ignore writes.
+writes nothing. Reserved bits read 0 and ignore writes. While ``pready`` is
+0, ``prdata`` and ``pslverr`` are 0.
 
 =======  ================  ======  ===========  ==================================
 Offset   Register          Access  Reset        Fields
@@ -166,14 +167,20 @@ the written value. It is also 1 from an APB reset until the core holds the
 reset values. A segment accepted after UPDATE_PENDING has read 0 uses the
 written values. A segment accepted while UPDATE_PENDING is 1 takes either the
 whole set before the write or the whole set after it, never a mix, and which
-one is not defined.
+one is not defined. A segment takes the registers as they stood at one
+moment, so registers written one after another can reach a segment one write
+at a time.
 
 FRAMING_ERROR is a sticky flag in the core. A framing event (see Input
 transfers) sets it, a core reset clears it, and a write of 1 to STATUS bit 1
-clears it once that request has crossed to the core. If a framing event and
-the clear reach the core in the same cycle, the flag stays set. The flag's
-level reaches STATUS through a two-flop synchroniser, so a read shows the core
-flag of two to three ``pclk`` cycles earlier. ``presetn`` empties the
+clears it once that request has crossed to the core. A clear that has not
+crossed when ``presetn`` falls may be lost. A framing event sets the core flag
+at the ``clk`` edge that samples its transfer. If a framing event and the
+clear reach the core in the same cycle, the flag stays set. The flag's level
+reaches STATUS through a two-flop synchroniser, so a read shows the core flag
+of two to three ``pclk`` cycles earlier. The read that first shows
+UPDATE_PENDING at 0 after a clear may still show FRAMING_ERROR set.
+``presetn`` empties the
 synchroniser, so after an APB reset STATUS bit 1 reads 0, its reset value,
 until the synchroniser has filled again. A read in the first access after
 the APB reset therefore gives 0 there, even while the core flag is set.
@@ -207,7 +214,8 @@ Reset         Minimum length  What it does alone
                               FRAMING_ERROR and the core's settings copy.
                               The SRAM contents are kept but never read before
                               they are written again. The APB side goes on,
-                              and its registers keep their values
+                              and its registers keep their values. It does
+                              not set UPDATE_PENDING
 ``presetn``   4 ``pclk``      Returns the registers to their reset values and
               cycles          sets UPDATE_PENDING. The crossing brings the
                               reset values to the core by the normal rounds.

@@ -765,7 +765,7 @@ s        Lowest value        Highest value        Clamps that can act
 
 From the zero start of the recursions the range is narrower. Every metric
 stays within [h - 64, 64 - h] for h below 64 and at 0 from h = 64 on
-(section Saturation), so ``L(d)`` and ``x`` lie in [-64, 128]. A value of
+(section Saturation), so ``x`` lies in [-64, 128]. A value of
 -32 or below then arises only at s = 0, and at s = 1 from ``x = -64``
 alone, and at s = 7 every output is 0 or 1. The model's self-test checks
 this bound by brute force over the samples and metrics for h of 0, 1 and 63
