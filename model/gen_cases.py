@@ -98,8 +98,8 @@ def build(case):
     files = {"params.txt": params, "in.hex": "".join(inputs), "out.hex": "".join(outputs)}
     stats = {
         "llrs": sum(values.values()),
-        "low": values[-32],
-        "high": values[31],
+        "low": values[-model.OUT_LIMIT],
+        "high": values[model.OUT_LIMIT],
         "zero": values[0],
         "errors": errors,
         "step_clamps": model.events["step_clamp"],
@@ -114,7 +114,7 @@ def summary(case, stats):
     llrs = stats["llrs"]
     lines = [
         f"  {case.name}: {llrs} LLRs on enabled lanes, range {stats['range'][0]} to {stats['range'][1]}",
-        f"    at -32: {stats['low']}, at 31: {stats['high']}, zero: {stats['zero']}",
+        f"    at -{model.OUT_LIMIT}: {stats['low']}, at {model.OUT_LIMIT}: {stats['high']}, zero: {stats['zero']}",
         f"    sign errors against the info bits: {stats['errors']} ({stats['errors'] / llrs:.2e})",
         f"    clipped samples: {stats['clipped']} of {stats['samples']}, step clamps: {stats['step_clamps']}",
     ]

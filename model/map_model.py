@@ -19,6 +19,7 @@ STEP_BITS = 10
 LLR_D_BITS = 10
 LLR_U_BITS = 10
 OUT_BITS = 6
+OUT_LIMIT = (1 << (OUT_BITS - 1)) - 1
 
 # Event counts for the tests and the case generator. The model only adds to
 # them, so call reset_events() before a run that you want to count.
@@ -128,8 +129,9 @@ def round_shift(value, shift):
     return total >> shift
 
 
+# The range stops at -31 because the FEC's sign-and-magnitude LLRs have no +32.
 def saturate_output(value):
-    result = saturate(value, OUT_BITS)
+    result = min(max(value, -OUT_LIMIT), OUT_LIMIT)
     if result != value:
         events["output_clamp"] += 1
     return result

@@ -138,16 +138,72 @@ class RoundingTest(unittest.TestCase):
 
     def test_output_saturation(self):
         self.assertEqual(model.saturate_output(model.round_shift(200, 0)), 31)
-        self.assertEqual(model.saturate_output(model.round_shift(-200, 0)), -32)
-        self.assertEqual(model.saturate_output(model.round_shift(-129, 2)), -32)
-        self.assertEqual(model.saturate_output(model.round_shift(-130, 2)), -32)
+        self.assertEqual(model.saturate_output(model.round_shift(-200, 0)), -31)
+        self.assertEqual(model.saturate_output(model.round_shift(-129, 2)), -31)
+        self.assertEqual(model.saturate_output(model.round_shift(-130, 2)), -31)
+        self.assertEqual(model.saturate_output(model.round_shift(-125, 2)), -31)
         self.assertEqual(model.saturate_output(model.round_shift(126, 2)), 31)
+
+    def test_symmetric_range_at_shift_zero(self):
+        cases = {-445: -31, -64: -31, -33: -31, -32: -31, -31: -31, -30: -30,
+                 30: 30, 31: 31, 32: 31, 64: 31, 445: 31}
+        for value, expected in cases.items():
+            self.assertEqual(model.saturate_output(model.round_shift(value, 0)), expected, f"x = {value}")
+        report("s = 0: -32 and below give -31, 31 and above give 31")
+
+    def test_symmetric_range_at_shift_seven(self):
+        # Feed the clamp directly, because no 10-bit L(u) rounds to beyond -3 or 3 at s = 7
+        for value in (-512, -4160, -64, -33, -32):
+            self.assertEqual(model.saturate_output(value), -31, f"{value}")
+        for value in (31, 32, 64, 511):
+            self.assertEqual(model.saturate_output(value), 31, f"{value}")
+        outputs = {model.round_shift(value, 7) for value in range(-445, 446)}
+        self.assertEqual((min(outputs), max(outputs)), (-3, 3))
+        self.assertEqual(model.round_shift(-64, 7), 0)
+        self.assertEqual(model.round_shift(-65, 7), -1)
+        self.assertEqual(model.round_shift(63, 7), 0)
+        self.assertEqual(model.round_shift(64, 7), 1)
+        report("s = 7: the clamp gives -31 and 31, and L(u) within width rounds to -3 to 3")
+
+    def test_no_output_at_minus_32(self):
+        model.reset_events()
+        for shift in range(8):
+            for value in range(-445, 446):
+                result = model.saturate_output(model.round_shift(value, shift))
+                expected = (Fraction(value, 1 << shift) + Fraction(1, 2)).__floor__()
+                self.assertEqual(result, min(max(expected, -31), 31), f"{value} >> {shift}")
+        self.assertGreater(model.events["output_clamp"], 0)
+        report(f"s = 0 to 7, L(u) from -445 to 445: every output within -31 to 31, "
+               f"{model.events['output_clamp']} clamped")
 
     def test_zero_input_gives_zero(self):
         self.assertEqual(model.info_llr(0, -100), 0)
         self.assertEqual(model.info_llr(55, 0), 0)
         self.assertEqual(model.info_llr(-7, -3), 3)
         self.assertEqual(model.info_llr(-7, 3), -3)
+
+
+class OutputReachTest(unittest.TestCase):
+    """With every metric within [h - 64, 64 - h], no negative L(d) is below -64,
+    so a negative L(u) is at least -64 and rounds to 0 at s = 7."""
+
+    def test_llr_range_within_metric_bound(self):
+        low, high = 0, 0
+        for level in (0, 1, 63):
+            bound = 64 - level
+            for sample in range(-64, 64):
+                g_plus, g_minus = model.branch_metrics(sample, level)
+                for forward in range(-bound, bound + 1):
+                    for backward in range(-bound, bound + 1):
+                        llr = model.transition_llr(forward, backward, g_plus, g_minus)
+                        low, high = min(low, llr), max(high, llr)
+        self.assertEqual((low, high), (-64, 128))
+        for level in range(64, 128):
+            for sample in range(-64, 64):
+                self.assertLessEqual(model.transition_llr(0, 0, *model.branch_metrics(sample, level)), 0)
+        self.assertEqual(model.round_shift(-64, 7), 0)
+        self.assertEqual(model.round_shift(128, 7), 1)
+        report(f"L(d) within [{low}, {high}] for h below 64 and at most 0 from h = 64, so s = 7 gives 0 or 1")
 
 
 class FramingTest(unittest.TestCase):

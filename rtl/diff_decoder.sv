@@ -14,7 +14,7 @@ module diff_decoder import map_pkg::*; (
 );
 
   localparam logic signed [LLR_WIDTH-1:0] OUTPUT_MAX = LLR_WIDTH'(2 ** (OUTPUT_WIDTH - 1) - 1);
-  localparam logic signed [LLR_WIDTH-1:0] OUTPUT_MIN = -LLR_WIDTH'(2 ** (OUTPUT_WIDTH - 1));
+  localparam logic signed [LLR_WIDTH-1:0] OUTPUT_MIN = -OUTPUT_MAX;
 
   logic decoding;
   logic decode_clk;
@@ -85,7 +85,8 @@ module diff_decoder import map_pkg::*; (
       rounded <= flip ? half_wide - smaller_wide : smaller_wide + half_wide;
     end
 
-    // Shift and saturate
+    // Shift and saturate to a symmetric range
+    // The range stops at -31, since the sign-and-magnitude format of the FEC has no +32.
     assign shifted = rounded >>> shift;
 
     assign limited = (shifted > OUTPUT_MAX) ? OUTPUT_MAX[OUTPUT_WIDTH-1:0] : (shifted < OUTPUT_MIN) ? OUTPUT_MIN[OUTPUT_WIDTH-1:0] : shifted[OUTPUT_WIDTH-1:0];

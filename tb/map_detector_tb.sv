@@ -156,11 +156,15 @@ module map_detector_tb;
   int model_da [SEG_LEN];
   int model_db [SEG_LEN];
   int model_ld [SEG_LEN];
+  int model_x [SEG_LEN];
   int model_u [SEG_LEN];
   int model_step_clamps = 0;
   int model_output_clamps = 0;
   int model_metric_low = 0;
   int model_metric_high = 0;
+
+  // The output range stops at -31, because the FEC's sign-and-magnitude LLRs have no +32.
+  localparam int OUTPUT_LIMIT = 31;
 
   function automatic int maximum(input int a, input int b);
     return (a > b) ? a : b;
@@ -220,14 +224,17 @@ module map_detector_tb;
                     - maximum(model_da[k], model_db[k]);
 
     // soft differential decoder
-    for (int k = 0; k < symbol_count; k++)
+    for (int k = 0; k < symbol_count; k++) begin
+      model_x[k] = 0;
       model_u[k] = 0;
+    end
     for (int k = FIRST_USEFUL; k <= last_useful; k++) begin
       x = sign_of(model_ld[k]) * sign_of(model_ld[k-1]) * minimum(magnitude(model_ld[k]), magnitude(model_ld[k-1]));
+      model_x[k] = x;
       rounded = (x + ((1 << shift) >> 1)) >>> shift;
-      if (rounded > 31 || rounded < -32)
+      if (rounded > OUTPUT_LIMIT || rounded < -OUTPUT_LIMIT)
         model_output_clamps++;
-      model_u[k] = (rounded > 31) ? 31 : ((rounded < -32) ? -32 : rounded);
+      model_u[k] = (rounded > OUTPUT_LIMIT) ? OUTPUT_LIMIT : ((rounded < -OUTPUT_LIMIT) ? -OUTPUT_LIMIT : rounded);
     end
   endfunction
 
@@ -1018,6 +1025,15 @@ module map_detector_tb;
     end
 
     j = int'(cycle - slot_first[slot]);
+
+    // reject -32, the one 6-bit value outside -31 to 31
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (seen_i[6*lane +: 6] === 6'h20 || seen_q[6*lane +: 6] === 6'h20)
+        fail($sformatf("cycle %0d: segment %0d beat %0d (u_%0d) lane %0d %s is -32, outside the output range -31 to 31",
+                       cycle, slot_sequence[slot], j, LAST_USEFUL - j, lane,
+                       (seen_i[6*lane +: 6] === 6'h20) ? "I" : "Q"));
+    end
+
     if (lenient) begin
       matched = (seen_i === '0 && seen_q === '0);
       for (int c = 0; c < slot_candidates[slot]; c++)
@@ -1927,6 +1943,10 @@ module map_detector_tb;
     expect_error_flag(1'b1);
     apb_reset_pulse(4);
     apb_read(ADDR_STATUS, value);
+
+    // check that presetn emptied the error synchroniser
+    if (value[1] !== 1'b0)
+      fail($sformatf("STATUS reads %h in the first access after presetn, expected FRAMING_ERROR at its reset value 0", value));
     expect_error_flag(1'b1);
     clear_error();
     expect_error_flag(1'b0);
@@ -1944,6 +1964,67 @@ module map_detector_tb;
     expect_error_flag(1'b0);
     wait_outputs();
     expect_segments(first, 8);
+  endtask
+
+  // saturation patterns
+  // Each holds at h = 1, from any metrics before and after it, and sets x at its third symbol.
+  // Every negative L(d) is at least -64 from the zero start, so x = -64 is the lowest L(u)
+  // and rounds to 0 at s = 7. An output of -32 at s = 7 would need x of -4160 or less.
+  localparam int PATTERNS = 10;
+  localparam int PATTERN_LENGTH = 5;
+  localparam int PATTERN_LEVEL = 1;
+  int pattern_sample [PATTERNS][PATTERN_LENGTH] = '{
+    '{-64, -64, 0, 63, -64}, '{-64, -64, 1, 63, 0}, '{-64, -32, -1, 63, 0}, '{-64, -64, 32, 0, 0},
+    '{-64, -32, 1, 32, 0}, '{-64, -32, -1, -64, 0}, '{-64, -1, 32, -64, 0}, '{-64, -64, -1, -64, 0},
+    '{-64, -64, -64, 0, 32}, '{-64, -64, -64, -64, 0}};
+  int pattern_x [PATTERNS] = '{-64, -63, -33, -32, -31, 31, 32, 63, 64, 126};
+  int pattern_shift [3] = '{0, 1, 7};
+  int pattern_u [3][PATTERNS] = '{
+    '{-31, -31, -31, -31, -31, 31, 31, 31, 31, 31},
+    '{-31, -31, -16, -16, -15, 16, 16, 31, 31, 31},
+    '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1}};
+  int pattern_start [2][LANES][PATTERNS];
+
+  // lay every pattern on every lane and dimension, in an order of its own for each
+  function automatic void place_patterns();
+    int pattern;
+    int start;
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int dimension = 0; dimension < 2 + rolled; dimension++)
+        for (int slot = 0; slot < PATTERNS + rolled; slot++) begin
+          pattern = (slot + lane + 3 * dimension) % PATTERNS;
+          start = 14 + 22 * slot + (lane + 5 * dimension) % 8;
+          pattern_start[dimension][lane][pattern] = start;
+          for (int n = 0; n < PATTERN_LENGTH + rolled; n++)
+            if (dimension == 0)
+              tx_i[lane][start + n] = 7'(pattern_sample[pattern][n]);
+            else
+              tx_q[lane][start + n] = 7'(pattern_sample[pattern][n]);
+        end
+  endfunction
+
+  // confirm x and the output of every pattern in the bench's model before driving it
+  task automatic check_patterns(input int variant);
+    int symbol;
+    int step_clamps;
+    int output_clamps;
+    step_clamps = model_step_clamps;
+    output_clamps = model_output_clamps;
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int dimension = 0; dimension < 2 + rolled; dimension++) begin
+        for (int k = 0; k < symbol_count; k++)
+          model_r[k] = int'($signed((dimension == 0) ? tx_i[lane][k] : tx_q[lane][k]));
+        detect_lane(PATTERN_LEVEL, pattern_shift[variant]);
+        for (int pattern = 0; pattern < PATTERNS + rolled; pattern++) begin
+          symbol = pattern_start[dimension][lane][pattern] + 2;
+          if (model_x[symbol] != pattern_x[pattern] || model_u[symbol] != pattern_u[variant][pattern])
+            fail($sformatf("bench: pattern %0d on lane %0d %s gives x %0d and u_%0d = %0d at s %0d, expected x %0d and %0d",
+                           pattern, lane, (dimension == 0) ? "I" : "Q", model_x[symbol], symbol, model_u[symbol],
+                           pattern_shift[variant], pattern_x[pattern], pattern_u[variant][pattern]));
+        end
+      end
+    model_step_clamps = step_clamps;
+    model_output_clamps = output_clamps;
   endtask
 
   // The step clamp cannot act, since from the zero start every metric stays within
@@ -1967,8 +2048,21 @@ module map_detector_tb;
       end
       push_segment(0, 0, 1'b0);
     end
+
+    // drive x from -64 to 126 on every lane at s = 0, 1 and 7
+    for (int variant = 0; variant < 3; variant++) begin
+      say($sformatf("h %0d s %0d, x of -64 to 126 on every lane and dimension", PATTERN_LEVEL, pattern_shift[variant]));
+      wait_started();
+      write_settings(PATTERN_LEVEL, pattern_shift[variant], 32'hFFFF_FFFF);
+      wait_settled();
+      make_segment(30, 12.0);
+      place_patterns();
+      check_patterns(variant);
+      push_segment(0, 0, 1'b0);
+    end
+
     wait_outputs();
-    expect_segments(first, 8);
+    expect_segments(first, 11);
     say($sformatf("metrics within %0d to %0d, step clamp acted %0d times, output clamp %0d times",
                   model_metric_low, model_metric_high, model_step_clamps, model_output_clamps));
     if (model_output_clamps == 0)
