@@ -59,6 +59,11 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 set_max_delay 4000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
+# The APB reset also enters a synchroniser in the clk domain, which holds the
+# core's settings load off. It gets the core reset's bound, so that the hold
+# is on before the APB reset's own request toggle can reach the core.
+set_max_delay 889 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
+
 # Settings crossing from pclk to clk. The held set is written a round before
 # the core loads it and stays still until the acknowledge returns, so it only
 # has to settle within a clk period. The held error clear travels with it.

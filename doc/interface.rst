@@ -124,7 +124,7 @@ depends on the release:
 Release    Range         Note
 =========  ============  =======================================================
 1.0, 1.1   -32 to 31     Every value at or below -32 leaves as -32
-1.2        -31 to 31     Every value at or below -31 leaves as -31, so the range
+1.2, 1.3   -31 to 31     Every value at or below -31 leaves as -31, so the range
                          is symmetric and maps onto a sign-and-magnitude format
                          without a special case
 =========  ============  =======================================================
@@ -203,7 +203,9 @@ Resets
 Both resets are active low and asynchronous at the pin. Each passes a
 two-flop reset synchroniser into its own domain, where every flop is reset
 synchronously. The internal reset asserts two to three edges after the pin
-falls and ends two to three edges after it rises.
+falls and ends two to three edges after it rises. ``presetn`` also passes a
+synchroniser into the ``clk`` domain, where it holds off the core's loads
+from the settings crossing.
 
 ============  ==============  ===============================================
 Reset         Minimum length  What it does alone
@@ -225,18 +227,21 @@ Reset         Minimum length  What it does alone
 
 After a core reset the core is not ready until it has loaded one round of
 settings. That happens at most 3 ``pclk`` plus 8 ``clk`` cycles (19.1 ns)
-after ``rst_n`` rises, provided the APB domain is out of reset. Transfers
-before then are dropped without setting FRAMING_ERROR. A transfer in the first
-cycle after ``rst_n`` rises is always dropped.
+after ``rst_n`` rises. If ``presetn`` is low when ``rst_n`` rises, the core
+becomes ready only after the APB reset has ended, at most 3 ``pclk`` plus 8
+``clk`` cycles after ``presetn`` rises. Transfers before then are dropped
+without setting FRAMING_ERROR. A transfer in the first cycle after ``rst_n``
+rises is always dropped.
 
 After an APB reset, an access may begin in the first ``pclk`` cycle after
 ``presetn`` rises. Its access phase is extended by ``pready`` until the
 internal reset has ended.
 
 A reset of either domain in any cycle of a settings round leaves the crossing
-in a state from which the next round completes normally. A round cut by a
-reset is either completed or replaced by a new one, and the core never loads
-a mix of two rounds.
+in a state from which the next round completes normally. The core loads
+nothing while either domain is in reset. A round cut by a core reset is
+completed after it, and a round cut by an APB reset is replaced by the first
+round after it. The core never loads a mix of two rounds.
 
 Scan
 ----

@@ -295,6 +295,19 @@ own domain, where every flop is reset synchronously. Every clock-gate enable
 is ORed with its domain's synchronised reset, so every flop behind a gate sees
 the reset. A reset of one domain alone leaves the other running.
 
+The settings crossing trusts a request only once the APB reset has acted and
+ended, because the request and the held copy are valid only from then. A third
+synchroniser therefore brings ``presetn`` into the ``clk`` domain. While it is
+asserted, the core loads nothing, and the acknowledge and the request
+synchroniser are held at 0, as the APB reset holds the request. A core reset
+leaves the acknowledge as it is, so the APB side only sees acknowledges of
+loads, and a round cut by a core reset is loaded after it. The core loads
+nothing in the first two cycles after its own reset, so transfers right after
+``rst_n`` rises stay dropped. The held copy changes only on the edge that
+toggles a round's request, never during an APB reset, and an assertion in the
+RTL checks that it stays still for two ``pclk`` cycles after each toggle,
+which the timing exception on the held copy relies on.
+
 Each reset must be held for at least 4 cycles of its own clock. The internal
 reset then lasts at least 3 edges, since the synchroniser moves each end by up
 to one edge. A gated flop needs 2 of them, one for its gate to open and one to

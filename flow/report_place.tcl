@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
     set kind decoder
   } elseif {[regexp {u_lane_group/} $name]} {
     set kind group
-  } elseif {[regexp {^(u_segment_ctrl|u_settings_sync|u_apb_regs|u_core_reset|u_apb_reset)/} $name]} {
+  } elseif {[regexp {^(u_segment_ctrl|u_settings_sync|u_apb_regs|u_core_reset|u_apb_reset|u_apb_reset_seen)/} $name]} {
     set kind control
   } else {
     set kind other

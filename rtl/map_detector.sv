@@ -56,6 +56,7 @@ module map_detector #(
 
   logic                        core_reset;
   logic                        apb_reset;
+  logic                        apb_reset_seen;
 
   logic [LEVEL_WIDTH-1:0]      level_offset;
   logic [SHIFT_WIDTH-1:0]      output_shift;
@@ -104,6 +105,14 @@ module map_detector #(
     .reset   (apb_reset)
   );
 
+  // Synchronise the APB reset to the core clock
+  // It holds the settings load off while the APB side is in reset.
+  reset_sync u_apb_reset_seen (
+    .clk     (clk),
+    .reset_n (presetn),
+    .reset   (apb_reset_seen)
+  );
+
   apb_regs #(
     .LANE_COUNT (LANES)
   ) u_apb_regs (
@@ -140,6 +149,7 @@ module map_detector #(
     .framing_error_status (framing_error_status),
     .clk                  (clk),
     .core_reset           (core_reset),
+    .apb_reset_seen       (apb_reset_seen),
     .framing_error        (framing_error),
     .copy_load            (copy_load),
     .copy_level           (copy_level),

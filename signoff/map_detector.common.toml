@@ -26,7 +26,7 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled as data by its own two-flop synchroniser"
+reason = "asynchronous reset pins, each sampled as data by a two-flop synchroniser: rst_n in the clk domain, presetn in the pclk domain and in the clk domain for the settings crossing"
 
 # settings handshake and error level
 [[crossing]]

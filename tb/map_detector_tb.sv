@@ -30,6 +30,7 @@ module map_detector_tb;
   localparam int MAX_CLEARS = 1024;
   localparam int MAX_RESETS = 256;
   localparam int MAX_READS = 4096;
+  localparam int MAX_MAYBE_EVENTS = 4096;
   localparam int MAX_SEGMENTS = 1024;
   localparam int MAX_CASE_SEGMENTS = 16;
   localparam real NEVER = 1.0e12;
@@ -349,12 +350,17 @@ module map_detector_tb;
   int core_resets = 0;
   real apb_reset_fall [MAX_RESETS];
   real apb_reset_rise [MAX_RESETS];
+  int apb_reset_version [MAX_RESETS];
   int apb_resets = 0;
 
   // framing events as streaks of consecutive clk cycles
   real streak_first [MAX_STREAKS];
   real streak_last [MAX_STREAKS];
   int streaks = 0;
+
+  // transfers that a core not known to be ready may have taken as framing events
+  real maybe_event [MAX_MAYBE_EVENTS];
+  int maybe_events = 0;
 
   // error clears written over APB
   real clear_first [MAX_CLEARS];
@@ -472,6 +478,21 @@ module map_detector_tb;
           cleared = 1'b1;
       if (!cleared)
         can_set = 1'b1;
+    end
+
+    // a possible event can only have set the flag
+    for (int n = maybe_events - 1; n >= 0; n--) begin
+      if (maybe_event[n] <= at) begin
+        if (maybe_event[n] >= base) begin
+          cleared = 1'b0;
+          for (int c = 0; c < clears; c++)
+            if (clear_certain[c] && clear_first[c] > maybe_event[n] + flag_delay_ns && clear_last[c] <= at)
+              cleared = 1'b1;
+          if (!cleared)
+            can_set = 1'b1;
+        end
+        break;
+      end
     end
 
     // an unbroken stream of events keeps the flag set through any clear
@@ -677,9 +698,17 @@ module map_detector_tb;
   bit core_ready = 1'b0;
   bit core_checking = 1'b0;
   bit flushed = 1'b1;
+  bit rise_in_apb_reset = 1'b0;
 
   always @(negedge rst_n) rst_pin_fall = $realtime;
   always @(posedge rst_n) rst_pin_rise = $realtime;
+
+  // presetn at the pin, which the core model needs too
+  real presetn_pin_fall = 0.0;
+  real presetn_pin_rise = -NEVER;
+
+  always @(negedge presetn) presetn_pin_fall = $realtime;
+  always @(posedge presetn) presetn_pin_rise = $realtime;
 
   // open segment
   bit seg_open = 1'b0;
@@ -688,6 +717,15 @@ module map_detector_tb;
   longint seg_start_cycle = 0;
   logic [6:0] seg_i [LANES][SEG_LEN];
   logic [6:0] seg_q [LANES][SEG_LEN];
+
+  // A start before the ready bound may have been dropped. It is kept as a segment until
+  // its first beat is due, with the framing events that it gives if it was dropped.
+  bit seg_tentative = 1'b0;
+  real tentative_start = 0.0;
+  real tentative_end = 0.0;
+  real tentative_event [SEG_LEN];
+  int tentative_events = 0;
+  bit last_start_dropped = 1'b0;
 
   // counters
   int framing_events = 0;
@@ -704,6 +742,7 @@ module map_detector_tb;
   int slot_sequence [SLOTS];
   int slot_candidates [SLOTS];
   int slot_case [SLOTS];
+  bit slot_tentative [SLOTS];
   int slot_version [SLOTS][MAX_CANDIDATES];
   bit slot_alive [SLOTS][MAX_CANDIDATES];
   int slot_lanes [SLOTS][MAX_CANDIDATES];
@@ -731,16 +770,34 @@ module map_detector_tb;
 
   function automatic real core_ready_at();
     real ready;
+    real bound;
     ready = rst_pin_rise + ready_ns;
     for (int n = 0; n < apb_resets; n++)
       if (apb_reset_fall[n] < ready && apb_reset_rise[n] + 3.0 * PCLK_NS > rst_pin_fall) begin
         if (apb_reset_rise[n] >= NEVER)
           return NEVER;
-        if (apb_reset_rise[n] + 3.0 * PCLK_NS + ready_ns > ready)
-          ready = apb_reset_rise[n] + 3.0 * PCLK_NS + ready_ns;
+        if (apb_reset_fall[n] < rst_pin_rise && apb_reset_rise[n] > rst_pin_rise)
+          bound = apb_reset_rise[n] + ready_ns;
+        else
+          bound = apb_reset_rise[n] + 3.0 * PCLK_NS + ready_ns;
+        if (bound > ready)
+          ready = bound;
       end
     return ready;
   endfunction
+
+  function automatic bit presetn_low_at(input real at);
+    if (presetn_pin_rise >= presetn_pin_fall)
+      return at >= presetn_pin_fall && at < presetn_pin_rise;
+    return at >= presetn_pin_fall;
+  endfunction
+
+  task automatic add_maybe_event(input real at);
+    if (maybe_events == MAX_MAYBE_EVENTS)
+      fail("bench: too many possible framing events");
+    maybe_event[maybe_events] = at;
+    maybe_events++;
+  endtask
 
   // expected beats of the open segment under one settings version
   task automatic fill_candidate(input int slot, input int candidate, input int v);
@@ -793,6 +850,14 @@ module map_detector_tb;
     for (int n = 0; n < settled_reads; n++)
       if (settled_time[n] <= seg_start_time && settled_version[n] > low)
         low = settled_version[n];
+
+    // a core that left reset while presetn was low holds nothing older than the reset values
+    for (int n = 0; n < core_resets; n++)
+      if (core_reset_rise[n] < seg_start_time)
+        for (int m = 0; m < apb_resets; m++)
+          if (apb_reset_fall[m] < core_reset_rise[n] && apb_reset_rise[m] > core_reset_rise[n]
+              && apb_reset_version[m] > low)
+            low = apb_reset_version[m];
     if (low > high)
       fail($sformatf("bench: version range %0d to %0d is empty", low, high));
 
@@ -818,6 +883,10 @@ module map_detector_tb;
     slot_sample[slot] = seg_start_cycle;
     slot_sequence[slot] = segments_completed;
     slot_case[slot] = -1;
+    slot_tentative[slot] = seg_tentative;
+    if (seg_tentative)
+      tentative_end = at;
+    seg_tentative = 1'b0;
     record_first_sample[segments_completed] = seg_start_cycle;
     record_complete_time[segments_completed] = at;
     record_candidates[segments_completed] = count;
@@ -854,6 +923,15 @@ module map_detector_tb;
 
   // one transfer through the framing table
   task automatic frame_transfer(input longint cycle, input real at);
+    if (seg_tentative && seg_open) begin
+      if (cr_start)
+        fail("bench: a start while an earlier start may have been dropped");
+      add_maybe_event(at);
+      if (core_ready) begin
+        tentative_event[tentative_events] = at;
+        tentative_events++;
+      end
+    end
     if (!seg_open) begin
       if (cr_start) begin
         seg_open = 1'b1;
@@ -861,6 +939,7 @@ module map_detector_tb;
         seg_start_time = at;
         seg_start_cycle = cycle;
         accepted_starts++;
+        last_start_dropped = 1'b0;
       end else begin
         framing_events++;
         dropped_transfers++;
@@ -875,12 +954,28 @@ module map_detector_tb;
       seg_start_time = at;
       seg_start_cycle = cycle;
       accepted_starts++;
+      last_start_dropped = 1'b0;
     end
     store_sample(seg_index);
     seg_index++;
     if (seg_index == SEG_LEN) begin
       seg_open = 1'b0;
       complete_segment(cycle, at);
+    end
+  endtask
+
+  // a transfer that the core takes only if it is ready already
+  task automatic uncertain_transfer(input longint cycle, input real at);
+    if (cr_start && !seg_open) begin
+      seg_tentative = 1'b1;
+      tentative_start = at;
+      tentative_events = 0;
+      frame_transfer(cycle, at);
+    end else if (seg_open) begin
+      frame_transfer(cycle, at);
+    end else begin
+      dropped_transfers++;
+      add_maybe_event(at);
     end
   endtask
 
@@ -896,6 +991,7 @@ module map_detector_tb;
       core_ready = 1'b0;
       flushed = 1'b0;
       seg_open = 1'b0;
+      seg_tentative = 1'b0;
       if (core_resets == MAX_RESETS)
         fail("bench: too many resets");
       core_reset_fall[core_resets] = rst_pin_fall;
@@ -906,6 +1002,7 @@ module map_detector_tb;
     if (rst_n && !rst_seen) begin
       rst_rise_edge = core_edges;
       core_reset_rise[core_resets-1] = rst_pin_rise;
+      rise_in_apb_reset = presetn_low_at(rst_pin_rise);
       for (int n = 0; n < clears; n++)
         if (clear_last[n] > core_reset_fall[core_resets-1]) begin
           clear_certain[n] = 1'b0;
@@ -918,15 +1015,18 @@ module map_detector_tb;
     // Drop transfers up to the fourth edge after rst_n rises. The internal reset ends
     // after the second edge at the earliest, and a settings load then needs two more
     // edges through the request synchroniser, so the core cannot be ready before.
-    if (!rst_n || core_edges <= rst_rise_edge + 3) begin
+    // If presetn was low when rst_n rose, drop them until presetn rises too.
+    if (!rst_n || core_edges <= rst_rise_edge + 3 || (rise_in_apb_reset && presetn_pin_rise < rst_pin_rise)) begin
       if (cr_valid)
         dropped_transfers++;
+      if (cr_valid && cr_start)
+        last_start_dropped = 1'b1;
     end else begin
       if (!core_ready && at + 0.001 >= core_ready_at())
         core_ready = 1'b1;
       if (!core_ready) begin
         if (cr_valid)
-          fail("bench: transfer driven between the end of rst_n and the ready bound");
+          uncertain_transfer(core_edges - 1, at);
       end else if (cr_valid) begin
         frame_transfer(core_edges - 1, at);
       end
@@ -968,6 +1068,35 @@ module map_detector_tb;
     sched_count--;
   endtask
 
+  // the start was dropped: its transfers after the ready bound were framing events
+  task automatic drop_tentative();
+    say($sformatf("the start at %0.3f ns was dropped", tentative_start));
+    accepted_starts--;
+    for (int n = 0; n < tentative_events; n++) begin
+      if (streaks > 0 && tentative_event[n] < streak_last[streaks-1])
+        fail("bench: framing events out of order");
+      framing_events++;
+      dropped_transfers++;
+      add_framing_event(tentative_event[n]);
+    end
+    last_start_dropped = 1'b1;
+    sched_head = (sched_head + 1) % SLOTS;
+    sched_count--;
+  endtask
+
+  // the start was accepted: its transfers were no framing events
+  task automatic keep_tentative();
+    int kept;
+    say($sformatf("the start at %0.3f ns was accepted", tentative_start));
+    kept = 0;
+    for (int n = 0; n < maybe_events; n++)
+      if (maybe_event[n] < tentative_start || maybe_event[n] > tentative_end) begin
+        maybe_event[kept] = maybe_event[n];
+        kept++;
+      end
+    maybe_events = kept;
+  endtask
+
   // compare every core output in every cycle
   task automatic core_check();
     longint cycle;
@@ -1002,6 +1131,15 @@ module map_detector_tb;
       held_i = '0;
       held_q = '0;
       flushed = 1'b1;
+    end
+
+    // the first beat of a start that may have been dropped tells which way it went
+    if (!lenient && sched_count > 0 && slot_tentative[sched_head] && cycle >= slot_first[sched_head]) begin
+      slot_tentative[sched_head] = 1'b0;
+      if (fec_valid === 1'b0)
+        drop_tentative();
+      else
+        keep_tentative();
     end
 
     slot = sched_head;
@@ -1094,12 +1232,7 @@ module map_detector_tb;
   bit presetn_seen = 1'b1;
   longint apb_fall_edge = -100;
   longint apb_rise_edge = -100;
-  real presetn_pin_fall = 0.0;
-  real presetn_pin_rise = -NEVER;
   bit apb_checking = 1'b0;
-
-  always @(negedge presetn) presetn_pin_fall = $realtime;
-  always @(posedge presetn) presetn_pin_rise = $realtime;
 
   // register model
   logic [6:0] reg_level = RESET_LEVEL;
@@ -1187,6 +1320,8 @@ module map_detector_tb;
   task automatic prepare_access(input real at);
     bit must_set;
     bit must_clear;
+    bit quiet;
+    real fall;
     access_load = at;
     expect_error = !is_mapped(access_addr);
     expect_status = (access_addr == ADDR_STATUS) && !access_write;
@@ -1203,10 +1338,26 @@ module map_detector_tb;
     must_set = (at - last_setting_write <= 2.0 * PCLK_NS + 0.01)
                || (at >= presetn_pin_rise && at <= presetn_pin_rise + 3.5 * PCLK_NS + 0.01)
                || !presetn;
-    must_clear = rst_n
-                 && at >= last_mapped_write + hold_ns + PCLK_NS
+
+    // A write stays pending through a core reset that acts before the core can load it,
+    // and the earliest load follows a request toggled one pclk edge after the write.
+    for (int n = 0; n < core_resets; n++)
+      if (last_setting_write >= core_reset_clear[n] - 3.0 * clk_ns - PCLK_NS
+          && last_setting_write < core_reset_rise[n] && at > last_setting_write
+          && at <= core_reset_rise[n] + PCLK_NS)
+        must_set = 1'b1;
+
+    // a core reset with nothing pending leaves UPDATE_PENDING at 0
+    quiet = 1'b0;
+    if (core_resets > 0) begin
+      fall = core_reset_fall[core_resets-1];
+      quiet = fall >= last_mapped_write + hold_ns + PCLK_NS
+              && fall >= presetn_pin_rise + 3.0 * PCLK_NS + hold_ns + PCLK_NS
+              && (core_resets < 2 || fall >= core_reset_rise[core_resets-2] + ready_ns + hold_ns + PCLK_NS);
+    end
+    must_clear = at >= last_mapped_write + hold_ns + PCLK_NS
                  && at >= presetn_pin_rise + 3.0 * PCLK_NS + hold_ns + PCLK_NS
-                 && at >= rst_pin_rise + ready_ns + hold_ns + PCLK_NS;
+                 && (quiet || (rst_n && at >= rst_pin_rise + ready_ns + hold_ns + PCLK_NS));
     pending_can_set = !must_clear;
     pending_can_clear = !must_set;
     if (must_set && must_clear) begin
@@ -1231,6 +1382,7 @@ module map_detector_tb;
         fail("bench: too many resets");
       apb_reset_fall[apb_resets] = presetn_pin_fall;
       apb_reset_rise[apb_resets] = NEVER;
+      apb_reset_version[apb_resets] = -1;
       apb_resets++;
       for (int n = 0; n < clears; n++)
         if (clear_last[n] > presetn_pin_fall)
@@ -1242,6 +1394,7 @@ module map_detector_tb;
       reg_level = RESET_LEVEL;
       reg_shift = RESET_SHIFT;
       reg_enable = RESET_ENABLE;
+      apb_reset_version[apb_resets-1] = versions;
       add_version(((last_write > presetn_pin_fall) ? last_write : presetn_pin_fall) + 0.001,
                   presetn_pin_rise + 3.0 * PCLK_NS + hold_ns, RESET_LEVEL, RESET_SHIFT, RESET_ENABLE);
       for (int n = 0; n < clears; n++)
@@ -2069,6 +2222,97 @@ module map_detector_tb;
       fail("the output clamp never acted");
   endtask
 
+  // A long rst_n with a write to OUTPUT_SHIFT that the core cannot load before its reset
+  // acts: on the last pclk edge before the fall, on each of the first three pclk edges
+  // after the reset has acted (the fourth clk edge after the fall), or no write at all.
+  localparam int ROUND_PAIR_CYCLES = 27;
+  localparam int LONG_RESET_CYCLES = 200;
+  localparam real SETTLE_NS = 120.0;
+  localparam real SEGMENT_SETTLE_NS = 408.0;
+
+  task automatic write_across_core_reset();
+    int shift;
+    int stride;
+    int waits;
+    int reads;
+    bit segment;
+    real settle;
+    real anchor;
+    real fall;
+    real acted;
+    real write_end;
+    string place [5] = '{"a write to OUTPUT_SHIFT just before the fall",
+                         "a write to OUTPUT_SHIFT on the first pclk edge after the reset acts",
+                         "a write to OUTPUT_SHIFT on the second pclk edge after the reset acts",
+                         "a write to OUTPUT_SHIFT on the third pclk edge after the reset acts",
+                         "no write"};
+    logic [31:0] value;
+    write_settings(26, 0, 32'hFFFF_FFFF);
+    wait_settled();
+    shift = 0;
+    settle = 0.0;
+
+    for (int placement = 0; placement < 5; placement++) begin
+      stride = (placement < 2) ? 2 : 3;
+      say($sformatf("rst_n for %0d cycles with %s, the fall moved in steps of %0d cycles",
+                    LONG_RESET_CYCLES, place[placement], stride));
+
+      for (int delay = 0; delay < ROUND_PAIR_CYCLES; delay += stride) begin
+        // Start each step a fixed time after the last rst_n rose, and end each reset on a
+        // fixed clk edge, so that the rounds keep one phase and the fall moves across them.
+        // The longer wait for a segment is a whole number of round pairs.
+        wait_stimulus();
+        do
+          @(negedge pclk);
+        while ($realtime < rst_pin_rise + settle);
+        anchor = $realtime;
+        @(posedge clk);
+        push_idle(11 + delay);
+        push_core_reset(LONG_RESET_CYCLES + ROUND_PAIR_CYCLES - delay, 1'b0);
+        fall = $realtime + (clk_ns - clk_low_ns) + (11 + delay) * clk_ns;
+        acted = fall + clk_low_ns + 3.0 * clk_ns;
+
+        // end the write's access phase on the chosen pclk rising edge
+        if (placement == 0)
+          write_end = anchor + PCLK_NS / 2.0 + PCLK_NS * ($ceil((fall - anchor - PCLK_NS / 2.0) / PCLK_NS) - 1.0);
+        else
+          write_end = anchor + PCLK_NS / 2.0
+                      + PCLK_NS * ($floor((acted - anchor - PCLK_NS / 2.0) / PCLK_NS) + real'(placement));
+        if (placement < 4) begin
+          waits = $rtoi((write_end - 1.5 * PCLK_NS - anchor) / PCLK_NS + 0.5);
+          repeat (waits) @(negedge pclk);
+          shift = (shift + 3) % 8;
+          apb_access(1'b1, ADDR_SHIFT, 32'(shift), 1'b1, value);
+        end
+
+        // read STATUS back to back while rst_n is low
+        if (rst_n === 1'b1)
+          @(negedge rst_n);
+        reads = 0;
+        while (rst_n === 1'b0) begin
+          apb_read(ADDR_STATUS, value);
+          reads++;
+        end
+        if (reads < 10)
+          fail($sformatf("bench: only %0d STATUS reads while rst_n was low", reads));
+        wait_settled();
+
+        // check on every other write that the next segment uses it
+        segment = placement < 4 && (delay / stride) % 2 == 1;
+        settle = segment ? SEGMENT_SETTLE_NS : SETTLE_NS;
+        if (segment) begin
+          make_segment(24, 7.0);
+          push_segment(0, 0, 1'b0);
+          wait_stimulus();
+          repeat (OUT_DELAY + 2) @(negedge clk);
+          if (!newest_segment_uses(7'd26, 3'(shift)))
+            fail($sformatf("the segment after rst_n did not use OUTPUT_SHIFT %0d", shift));
+        end
+      end
+    end
+    wait_outputs();
+  endtask
+
   // rst_n alone in mid-traffic and mid-output
   task automatic test_reset_core();
     int first;
@@ -2129,6 +2373,8 @@ module map_detector_tb;
       wait_outputs();
     end
     expect_segments(first, 13);
+
+    write_across_core_reset();
   endtask
 
   // presetn alone in mid-access, an access at its end, reset values reach the core
@@ -2183,6 +2429,21 @@ module map_detector_tb;
     wait_outputs();
     expect_segments(first, 8);
 
+    // Move the fall of presetn by an eighth of a pclk cycle per step across two rounds,
+    // so that some resets act on the edge after a round has started.
+    say("presetn at 48 phases of the rounds, each after LEVEL_OFFSET is written to 0x40");
+    for (int step = 0; step < 48; step++) begin
+      apb_write(ADDR_LEVEL, 32'h40);
+      wait_settled();
+      @(negedge pclk);
+      #((real'(step) + 0.5) * PCLK_NS / 8.0);
+      presetn = 1'b0;
+      #(4.0 * PCLK_NS);
+      presetn = 1'b1;
+      apb_read(ADDR_LEVEL, value);
+      wait_settled();
+    end
+
     say("reset values in a segment");
     apb_reset_pulse(4);
     wait_settled();
@@ -2228,6 +2489,66 @@ module map_detector_tb;
     return slot_candidates[slot] == 1 && version_level[slot_version[slot][0]] == level
            && version_shift[slot_version[slot][0]] == shift;
   endfunction
+
+  // Both resets at their shortest and together, after values other than the reset values
+  // are held. A start comes 15 clk cycles after rst_n rises, when presetn has just risen,
+  // or on the first clk edge at the ready bound after a start in every cycle that ends
+  // while presetn is low. Indices 1 to 255 follow.
+  task automatic shortest_resets_together(input int count);
+    int lag;
+    int early;
+    int wait_cycles;
+    int first;
+    real rise;
+    real apb_rise;
+    string start_place [2] = '{"15 cycles after rst_n rises", "at the ready bound"};
+    for (int n = 0; n < count; n++) begin
+      say($sformatf("both resets at their shortest, start %s", start_place[n % 2]));
+      write_settings(40 + n % 7, 1 + n % 5, 32'h5A5A_F0F0 ^ 32'(n));
+      wait_settled();
+      lag = random_below(ROUND_PAIR_CYCLES);
+      repeat (lag) @(negedge clk);
+      first = segments_output;
+      make_segment(24, 7.0);
+      fork
+        apb_reset_pulse(4);
+        begin
+          @(negedge presetn);
+          @(posedge clk);
+          push_core_reset(4, 1'b0);
+          if (n % 2 == 0) begin
+            push_idle(15);
+          end else begin
+            @(negedge rst_n);
+            rise = $realtime + 4.0 * clk_ns;
+            apb_rise = presetn_pin_fall + 4.0 * PCLK_NS;
+            early = $rtoi($ceil((apb_rise - rise - clk_low_ns) / clk_ns - 0.5));
+            wait_cycles = $rtoi($ceil((apb_rise + ready_ns - rise - clk_low_ns) / clk_ns - 1.0e-6));
+            for (int k = 0; k < early; k++)
+              push_first_after_reset(1'b1, 1'b1);
+            push_idle(wait_cycles - early);
+          end
+          push_segment(0, 0, 1'b0);
+        end
+      join
+      wait_stimulus();
+      repeat (OUT_DELAY + 4) @(negedge clk);
+
+      // expect framing errors after a dropped start, else a segment with the reset values
+      if (last_start_dropped) begin
+        expect_error_flag(1'b1);
+        clear_error();
+        expect_error_flag(1'b0);
+      end else begin
+        wait_outputs();
+        expect_segments(first, 1);
+        if (version_level[last_used_version] != RESET_LEVEL || version_shift[last_used_version] != RESET_SHIFT
+            || version_enable[last_used_version] != RESET_ENABLE)
+          fail("the segment after both resets did not use the reset values");
+        expect_error_flag(1'b0);
+      end
+    end
+  endtask
 
   // both resets, and each reset in each cycle of a settings round
   task automatic test_reset_both();
@@ -2302,6 +2623,8 @@ module map_detector_tb;
         fail("the segment after presetn did not use the reset values");
     end
     wait_outputs();
+
+    shortest_resets_together(16);
   endtask
 
   // main
