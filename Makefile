@@ -135,8 +135,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha
 # checks, the views and the sign-off configuration read it.
 include mk/eco.mk
 
-# Functional ECO 1 on the final database of release 1.1
-include mk/eco1.mk
+# Release 1.2's functional ECO (mk/eco1.mk, flow/eco1.tcl and the patches in
+# eco/) runs at commit 84de944 and is not part of the build.
 
 # Show that the clock check fails on flops taken off the tree
 .PHONY: check-clock-selftest
@@ -156,8 +156,6 @@ clean-flow:
 
 # Checks of every landing
 SIGNOFF_CONFIG = signoff/map_detector.toml
-# The configuration of the release that make signoff builds (release 1.2)
-RELEASE_CONFIG = signoff/map_detector_eco1.toml
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 .PHONY: ci check-function check-early check-floorplan check-floorplan-selftest
 
@@ -184,8 +182,7 @@ CI_FLOW_CORES ?= 8
 CI_FUNCTION_JOBS ?= 6
 CI_EARLY_JOBS ?= 8
 CI_MACRO_JOBS ?= 2
-CI_PARTS = check-function ci-fourstate-rtl ci-early ci-floorplan ci-macros ci-fourstate ci-scan ci-shares ci-eco1
-CI_ECO1_JOBS ?= 2
+CI_PARTS = check-function ci-fourstate-rtl ci-early ci-floorplan ci-macros ci-fourstate ci-scan ci-shares
 .PHONY: $(filter ci-%,$(CI_PARTS))
 
 # Run every part to its end (-k), so that one log shows every failure
@@ -256,12 +253,6 @@ ci-shares: $(CI_NETLIST)
 	mkdir -p $(CI_CHECKS)
 	$(PYTHON) scripts/check_shares.py --netlist $< --work $(CI_CHECKS)/shares 2>&1 | tee $(CI_CHECKS)/shares.log
 
-# Apply the ECO 1 patches and run its design and bench groups
-# The patches must apply to the main tree, and the patched copy's vectors
-# must match its model.
-ci-eco1: check-eco1-cases check-eco1-model
-	signoff run $(RELEASE_CONFIG) --only design,bench -j $(CI_ECO1_JOBS) --out build/signoff/eco1-function
-
 # Run the bench, coverage and mutants on the RTL
 FUNCTION_JOBS ?= 6
 check-function:
@@ -292,10 +283,8 @@ check-floorplan-selftest: $(PLACED_ODB)
 # exists, else the netlist written from the placed database.
 CHECKS = build/checks
 PLACED_NETLIST = $(CHECKS)/placed.v
-# The signed design is release 1.2, the ECO 1 edit of release 1.1's final
-# database (mk/eco1.mk), with the patched copy's RTL and bench.
-SIGNED_RESULTS = $(ECO1_RESULTS)
-SIGNED_DESIGN = eco/map_detector_eco1.json
+# The signed design is the ECO stage's result on the routed database.
+SIGNED_RESULTS = $(ECO_RESULTS)
 FINAL_NETLIST = $(SIGNED_RESULTS)/6_final.v
 CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 OWN_CHECKS = fourstate scan shares
@@ -305,10 +294,6 @@ OWN_CHECKS = fourstate scan shares
 ifeq ($(CHECK_NETLIST),$(PLACED_NETLIST))
 NETLIST_STEP = placed-netlist
 endif
-
-# The final netlist is checked against the signed design's RTL and bench, and
-# the placed one against the main tree's.
-DESIGN_OPTION = $(if $(filter $(FINAL_NETLIST),$(CHECK_NETLIST)),--design $(SIGNED_DESIGN))
 
 placed-netlist:
 	mkdir -p $(CHECKS)
@@ -326,14 +311,14 @@ check-own-selftest:
 # Simulate the RTL and a netlist from unknown flops through both resets
 check-fourstate: $(NETLIST_STEP)
 	mkdir -p $(CHECKS)
-	( status=0; $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) || status=1; \
-	  $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) --netlist $(CHECK_NETLIST) || status=1; exit $$status ) \
+	( status=0; $(PYTHON) scripts/fourstate_sim.py || status=1; \
+	  $(PYTHON) scripts/fourstate_sim.py --netlist $(CHECK_NETLIST) || status=1; exit $$status ) \
 	  2>&1 | tee $(CHECKS)/fourstate.log
 
 check-fourstate-selftest: $(NETLIST_STEP)
 	mkdir -p $(CHECKS)
-	( status=0; $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) --selftest || status=1; \
-	  $(PYTHON) scripts/fourstate_sim.py $(DESIGN_OPTION) --selftest --netlist $(CHECK_NETLIST) || status=1; \
+	( status=0; $(PYTHON) scripts/fourstate_sim.py --selftest || status=1; \
+	  $(PYTHON) scripts/fourstate_sim.py --selftest --netlist $(CHECK_NETLIST) || status=1; \
 	  exit $$status ) \
 	  2>&1 | tee $(CHECKS)/fourstate_selftest.log
 
@@ -377,21 +362,6 @@ check-clock-final:
 	  | tee $(CHECKS)/clock_final.txt
 	grep -q "^CLOCK CHECK PASS" $(CHECKS)/clock_final.txt
 
-# Time the port registers' D pins and the paths through the new cells
-# PATHS_RESULTS names the stage whose final database is timed, so the same
-# report can be written for release 1.1 (ECO_RESULTS) and for the edit.
-PATHS_RESULTS ?= $(ECO1_RESULTS)
-.PHONY: eco1-paths
-eco1-paths:
-	test -f $(PATHS_RESULTS)/6_final.odb && test -f $(PATHS_RESULTS)/6_final.spef
-	mkdir -p $(CHECKS)
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(CURDIR)/scripts/eco1_paths.tcl \
-	  RUN_LOG_NAME_STEM=6_eco1_paths_$(notdir $(PATHS_RESULTS)) PATHS_ODB=$(PATHS_RESULTS)/6_final.odb \
-	  PATHS_SDC=$(PATHS_RESULTS)/6_final.sdc PATHS_SPEF=$(PATHS_RESULTS)/6_final.spef run
-	grep -E "^eco1 paths:|^Startpoint|^Endpoint|SDFH.*\\((MET|VIOLATED)\\)|slack \\(" \
-	  $(FLOW_WORK)/logs/asap7/map_detector/base/6_eco1_paths_$(notdir $(PATHS_RESULTS)).log \
-	  | tee $(CHECKS)/eco1_paths_$(notdir $(PATHS_RESULTS)).txt
-
 # The same figures at FF, reported only, for the integration notes
 .PHONY: clock-report-ff
 clock-report-ff:
@@ -423,23 +393,21 @@ check-clock-wires-selftest:
 	@echo "clock wire check selftest: the root nets without their rule failed as they must"
 
 # Sign-off
-# Builds every result from the committed files through release 1.1's ECO
-# stage and the ECO 1 edit to its GDS, with the patched RTL's synthesis, then
-# runs the command on the ECO's configuration and every own check side by
-# side, and fails if any of them failed (-k runs both to their end). The
-# command's figures land in build/signoff/map_detector_eco1, the own checks'
-# in build/checks.
+# Builds every result from the committed files through the ECO stage to its
+# GDS, then runs the command and every own check side by side, and fails if
+# any of them failed (-k runs both to their end). The command's figures land
+# in build/signoff/map_detector, the own checks' in build/checks.
 SIGNOFF_JOBS ?= 6
 OWN_FINAL = check-fourstate check-scan check-shares check-power check-clock-final check-clock-wires \
   check-floorplan-final
 .PHONY: signoff signoff-run signoff-own
 
 signoff:
-	$(MAKE) eco1 eco1-synth
+	$(MAKE) eco
 	$(MAKE) --no-print-directory -j2 -k signoff-run signoff-own
 
 signoff-run:
-	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-own:
 	status=0; for check in $(OWN_FINAL); do \

@@ -67,8 +67,8 @@ Transition LLR
 Info-bit LLR
    ``x = sign(L(d_k)) sign(L(d_(k-1))) min(|L(d_k)|, |L(d_(k-1))|)``, then
    ``(x + ((1 << s) >> 1)) >> s`` with an arithmetic shift, which rounds half
-   up and adds nothing at ``s = 0``, then saturation to [-32, 31] (release
-   1.2: [-31, 31], section ECO 1: symmetric LLR saturation). The result is
+   up and adds nothing at ``s = 0``, then saturation to [-31, 31] (releases
+   1.0 and 1.1: [-32, 31], section ECO 1: symmetric LLR saturation). The result is
    positive for ``u = 0``. The sign of a zero ``L(d)`` does not matter, because
    the minimum magnitude is then 0.
 
@@ -97,7 +97,7 @@ step before ``sat8``           [-127, 318]      10
 ``L(d)``                       [-317, 445]      10
 ``x``                          [-445, 445]      10
 ``x`` plus rounding offset     [-445, 509]      10
-``L(u)`` at the port           [-32, 31]        6 (release 1.2: [-31, 31])
+``L(u)`` at the port           [-31, 31]        6 (releases 1.0, 1.1: [-32, 31])
 =============================  ===============  =====
 
 Saturation
@@ -746,13 +746,15 @@ else is release 1.1's: rounding half up, 0 on a lane disabled in the
 segment's snapshot, beat order and timing, OUT_DELAY, reset values and the
 APB map.
 
-The change is made as a released block takes one. The RTL, testbench and
-scripts of release 1.1 stay as they are, so that make still rebuilds its
-database. The RTL, model, testbench and vector changes are patches in
-``eco/``, which make applies to a copy of the sources under ``build/eco1``.
-The gate-level edit is a scripted stage on release 1.1's final database
-(``flow/eco1.tcl``, ``mk/eco1.mk``), and the ECO has a sign-off configuration
-of its own, ``signoff/map_detector_eco1.toml``, with the same limits.
+Release 1.2 took the change as a released block takes one. Its RTL, model,
+testbench and vector changes were patches in ``eco/``, applied to a copy of
+the sources, and the gate-level edit was a scripted stage on release 1.1's
+final database (``flow/eco1.tcl``, ``mk/eco1.mk``), with a sign-off
+configuration of its own (``signoff/map_detector_eco1.toml``). Those files
+stay in the tree and run at commit 84de944, outside the build and CI. From
+release 1.3 on the change is part of the RTL, model, testbench and vectors,
+and the layout is built from them with the rest of the flow. The sections
+Netlist edit to Equivalence below describe release 1.2's edit.
 
 Reach of the clamps
 ~~~~~~~~~~~~~~~~~~~

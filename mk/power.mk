@@ -11,7 +11,7 @@ POWER_ODB ?=
 # Each sta session takes about 3 GB.
 POWER_SESSIONS ?= 3
 ifeq ($(POWER_ODB),)
-POWER_INPUTS = --netlist $(CHECK_NETLIST) --spef $(POWER_SPEF) $(DESIGN_OPTION)
+POWER_INPUTS = --netlist $(CHECK_NETLIST) --spef $(POWER_SPEF)
 else
 POWER_INPUTS = --odb $(POWER_ODB) --estimate
 endif
