@@ -1,20 +1,20 @@
 name,figure,value
-map_detector,bench_power_from_ns,355.6
-map_detector,bench_power_to_ns,2831
+map_detector,bench_power_from_ns,363.6
+map_detector,bench_power_to_ns,2839
 map_detector,bench_segment_latency_cycles,510
 map_detector,bench_useful_symbols_per_cycle,28
 map_detector,cell_area_um2,16766.5
 map_detector,core_area_um2,70585.9
 map_detector,die_area_um2,72900
-map_detector,excepted_endpoints,192
-map_detector,exceptions,26
+map_detector,excepted_endpoints,197
+map_detector,exceptions,27
 map_detector,hold_slack_ns,0.007088
 map_detector,max_delays_ns,9.889
 map_detector,period_ns,0.889
 map_detector,power_mw,156.866
 map_detector,setup_slack_ns,0.028002
 map_detector,synth_cells,114570
-map_detector,timed_endpoints,68316
+map_detector,timed_endpoints,67672
 map_detector,wire_length_um,756303
 map_detector_eco1,bench_power_from_ns,355.6
 map_detector_eco1,bench_power_to_ns,2831
