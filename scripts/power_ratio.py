@@ -299,6 +299,8 @@ def simulate(binary, run, work, timeout):
         raise CheckFailure(f"{run}: the dumping run printed another window")
     require_file(vcd, "activity dump")
     stamps = cut_dump(vcd, from_ns, to_ns)
+    reals = drop_reals(vcd)
+    say(f"{run}: {reals} value changes of real variables taken out of the dump")
     return {"from_ns": from_ns, "to_ns": to_ns, "vcd": vcd, "time_stamps": stamps,
             "seconds": first_seconds + dump_seconds, "size": vcd.stat().st_size}
 
@@ -346,6 +348,30 @@ def cut_dump(vcd, from_ns, to_ns):
             carry = data[cut + 1:]
             offset += len(chunk)
     raise CheckFailure(f"{vcd} ends before the window's last time {to_ns} ns")
+
+
+def drop_reals(vcd):
+    """Take the value changes of real variables out of a dump; return how many there were."""
+    # OpenSTA's read_vcd stops with 'Error: stoll' on a negative real value
+    # (r-1000000000000, a testbench time variable before its first event).
+    # No real variable is a net of the netlist, so none carries activity.
+    change = re.compile(rb"(?m)^r[-+0-9.eEinfa]+ \S+\n")
+    dropped = 0
+    temporary = vcd.with_suffix(".vcd.new")
+    with open(vcd, "rb") as source, open(temporary, "wb") as target:
+        carry = b""
+        while True:
+            chunk = source.read(64 << 20)
+            data = carry + chunk
+            cut = data.rfind(b"\n") + 1 if chunk else len(data)
+            kept, count = change.subn(b"", data[:cut])
+            dropped += count
+            target.write(kept)
+            carry = data[cut:]
+            if not chunk:
+                break
+    temporary.replace(vcd)
+    return dropped
 
 
 # Power
