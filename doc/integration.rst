@@ -136,8 +136,8 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pin. Each is
-sampled by a two-flop synchroniser in its own domain, so you need not release
-it in step with a clock. Hold each for at least 4 cycles of its own clock. A
+sampled by a two-flop synchroniser in its own domain, and ``presetn`` also in
+the ``clk`` domain, so you need not release either in step with a clock. Hold each for at least 4 cycles of its own clock. A
 reset of one domain leaves the other running, and the block drops transfers
 and extends APB accesses until it is ready again. The time to ready and the
 exact behaviour are given in the interface specification, section Resets.
@@ -170,9 +170,9 @@ VDD and VSS are brought out as straps of 1.6 um on M9, running north to south
 over the whole block, 25 for each net, each net at a pitch of 10.8 um from
 1.64 um. Connect your grid to them from above. Static IR drop inside the
 block is held to 2% per rail, with the supplies ideal at the M9 pins. Run
-release-1.1's sign-off read 1.10% (7.7 mV) on the worst rail (release 1.0:
-1.16%, 8.1 mV). The chip's own
-grid must keep its share of the drop on top of that.
+release-1.3's sign-off read 1.06% (7.4 mV) on the worst rail (release 1.1:
+1.10%, 7.7 mV, release 1.0: 1.16%, 8.1 mV). The chip's own grid must keep
+its share of the drop on top of that.
 
 Power
 -----
@@ -194,6 +194,20 @@ are the pins, pin order and outline, which the ECO keeps exactly. Take the
 views, the port timing and the power page of release 1.2 from its run,
 because the ECO adds 192 cells ahead of the port registers and reroutes the
 nets around them.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the RTL, with release 1.2's LLR range and
+three changes to the settings crossing around the resets (interface
+specification, sections APB registers and Resets). UPDATE_PENDING stays 1
+through a core reset until the core has loaded a write made before or during
+it. If ``presetn`` is still low when ``rst_n`` rises, the core becomes ready
+only after the APB reset has ended, at most 3 ``pclk`` plus 8 ``clk`` cycles
+after ``presetn`` rises, and it takes no transfer before then. The port list,
+pin order and sides, port budgets and the APB map are unchanged. Take the
+views, the pin table, the port timing and the power page of release 1.3 from
+its run, since every cell and wire is laid anew.
 
 What rests on estimates
 -----------------------

@@ -704,11 +704,16 @@ Run              What it covers
                  open segment, FRAMING_ERROR set and cleared
 ``saturation``   h of 0, 63, 64, 65 and 127 with full-scale samples
 ``reset_core``   ``rst_n`` alone in mid-traffic at its minimum length, a
-                 transfer in the first cycle after it
+                 transfer in the first cycle after it, and 200-cycle resets
+                 swept over two rounds with writes around their start,
+                 STATUS read throughout
 ``reset_apb``    ``presetn`` alone in mid-traffic at its minimum length, an
-                 access in the first cycle after it
+                 access in the first cycle after it, and 48 resets swept in
+                 0.5 ns steps over two rounds after a write
 ``reset_both``   Both resets from a random start and in each cycle of a
-                 settings round
+                 settings round, and both at their minimum lengths together
+                 after non-reset settings, with starts while ``presetn`` is
+                 low
 ===============  ==============================================================
 
 A second testbench, ``tests/map_detector_gating_tb.sv``, checks the clock
