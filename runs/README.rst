@@ -298,10 +298,26 @@ is judged from the clock tree on. Overflow is that of the global route
      - 15,489 flops, 192 cells added
      - 53.9% (floorplan)
      - release-1.2.rst
+   * - release-1.3
+     - f5cd64d
+     - new layout of the RTL with ECO 1's clamp and the settings-crossing mends, from an empty build; make signoff and the release run at commit 5b78527
+     - +17.2 (sign-off)
+     - 0
+     - +2.7 FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 15,493 flops, 122,367 cells
+     - 53.9% (floorplan)
+     - release-1.3.rst
 
 ``signoff.csv`` holds the sign-off figures of run eco-1, with the seven
 figures of the placement, power and slack checks renewed from release 1.1's
 final database by ``signoff run --only placement,power,slack --record`` in
 run release-1.1 (cell area, power, setup and hold slack moved by more than the
-record check's 2%). The command wrote it, and its record check compares later
-runs with it. A release run cannot record.
+record check's 2%). In run release-1.3 the bench's four figures (``--only
+design,bench --record``) and the constraint checks' four (``--only
+sdc,constrained,exceptions --record`` on the new routed database) were
+renewed, since the power windows and the exceptions moved by more than 2%.
+The rows of the map_detector_eco1 configuration are release 1.2's. The
+command wrote the file, and its record check compares later runs with it. A
+release run cannot record.
