@@ -294,6 +294,17 @@ the other five. In ``make signoff`` the clock-gate testbench
 (``map_detector_gating_tb``) caught all seven. The bar stays a tool item
 (README, section Tools).
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` in a fresh clone at commit cde5c0c, with
+``build/`` linked to an empty folder, from 23:06 to 23:23: ``ci: every check
+passed``. The lock item was not applicable there (``there is no
+../shared/lock``), since the clone's parent held no locked copies when the
+run started. The function group (design, bench, coverage, mutants), the
+floorplan, placement, grid, macro, constraint and early checks, four-state,
+scan and shares all passed on the globally placed database.
+
 Not run or open
 ---------------
 

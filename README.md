@@ -130,7 +130,8 @@ testbench and vectors.
 needs and runs `make ci`. That target runs the function checks beside the
 flow through global placement, then the early, floorplan, macro, grid and own
 checks, and fails if any part failed. In a clean clone it passed in 32 min
-15 s at commit 1fc3ad3 (run ci-1).
+15 s at commit 1fc3ad3 (run ci-1) and in about 17 min at commit cde5c0c (run
+release-1.3).
 
 | Command | What it does |
 |---|---|
