@@ -202,9 +202,11 @@ Release 1.3 is a new layout of the RTL, with release 1.2's LLR range and
 three changes to the settings crossing around the resets (interface
 specification, sections APB registers and Resets). UPDATE_PENDING stays 1
 through a core reset until the core has loaded a write made before or during
-it. If ``presetn`` is still low when ``rst_n`` rises, the core becomes ready
-only after the APB reset has ended, at most 3 ``pclk`` plus 8 ``clk`` cycles
-after ``presetn`` rises, and it takes no transfer before then. The port list,
+it. The core becomes ready at most 3 ``pclk`` plus 8 ``clk`` cycles after
+``rst_n`` rises and takes no transfer before then. If ``presetn`` is low when
+``rst_n`` rises, or falls after that before the core is ready, the bound runs
+from the rise of ``presetn`` instead. If ``presetn`` is low when ``rst_n``
+rises, the core becomes ready only after the APB reset has ended. The port list,
 pin order and sides, port budgets and the APB map are unchanged. Take the
 views, the pin table, the port timing and the power page of release 1.3 from
 its run, since every cell and wire is laid anew.

@@ -227,11 +227,12 @@ Reset         Minimum length  What it does alone
 
 After a core reset the core is not ready until it has loaded one round of
 settings. That happens at most 3 ``pclk`` plus 8 ``clk`` cycles (19.1 ns)
-after ``rst_n`` rises. If ``presetn`` is low when ``rst_n`` rises, the core
-becomes ready only after the APB reset has ended, at most 3 ``pclk`` plus 8
-``clk`` cycles after ``presetn`` rises. Transfers before then are dropped
-without setting FRAMING_ERROR. A transfer in the first cycle after ``rst_n``
-rises is always dropped.
+after ``rst_n`` rises. If ``presetn`` is low when ``rst_n`` rises, or falls
+after that before the core is ready, the bound runs from the rise of
+``presetn`` instead. If ``presetn`` is low when ``rst_n`` rises, the core
+becomes ready only after the APB reset has ended. Transfers before the core
+is ready are dropped without setting FRAMING_ERROR. A transfer in the first
+cycle after ``rst_n`` rises is always dropped.
 
 After an APB reset, an access may begin in the first ``pclk`` cycle after
 ``presetn`` rises. Its access phase is extended by ``pready`` until the
